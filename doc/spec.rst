@@ -1,0 +1,277 @@
+SNOWCAP-MRF specification
+=========================
+
+SNOWCAP-MRF computes the q-GGMRF prior terms of a CT reconstruction core, one voxel at a time. For each issued voxel it
+reads the 3 x 3 x 3 neighbourhood from a rolling window of slices, evaluates the potential, the influence and the surrogate
+curvature for each of the 26 neighbours with p = 2, weights each term by a programmed neighbour weight, and returns the
+three sums. The block is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and one 128 x 64 weight SRAM, timed at
+889 ps (1.125 GHz) at SS, 0.63 V, 100 C. Each of the 16 reconstruction cores carries one copy.
+
+The ports, registers and protocols are given in :doc:`interface`, the lane arithmetic in :doc:`arithmetic`, and the tests
+in :doc:`verification`. This document covers the structure, the clocking and the physical plan.
+
+Data flow
+---------
+
+Slices enter on the west side from the volume DMA and are written into the free slice buffer. Voxel indices enter next to
+them from the update scheduler. For each accepted index the window unit reads the 27 voxels from three slice buffers into
+a register window, the neighbour select feeds two neighbours a cycle to the potential lanes, the lanes compute the three
+weighted terms, and the accumulator adds them into the result registers on the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Slice loader
+     - ``snowcap_slice_loader``
+     - ``sl_`` port, 256 beats of four voxels per slice, picks the free buffer, keeps a 12-bit stream tag and a valid bit per buffer
+   * - Slice buffer
+     - ``snowcap_sram_256x64`` (x4)
+     - Four ``fakeram_256x64``, one 32 x 32 slice each, word address ``y * 8 + x / 4``
+   * - Issue control
+     - ``snowcap_issue``
+     - ``vi_`` port, residency check, pass tracking, issue slot, tag counter, drain for configuration writes
+   * - Window unit
+     - ``snowcap_window``
+     - Six reads from each of three slice SRAMs, double-buffered 3 x 3 x 3 window, neighbour mask at the volume edges
+   * - Neighbour select
+     - ``snowcap_neighbour_select``
+     - 26-way select in the fixed neighbour order, registered, then the 17-bit difference, registered
+   * - Potential lane (x ``LANES``)
+     - ``snowcap_lane``
+     - log2, scale by 2 - q, exp2, reciprocal, products and the weight multiply, cut into stages by logic delay
+   * - Weight table
+     - ``snowcap_weight_table``
+     - ``fakeram7_128x64`` behind a wrapper, 18 sets of 26 16-bit weights, delivered to each lane in step
+   * - Accumulator
+     - ``snowcap_accumulator``
+     - Registered adder tree over the lanes, three 32-bit single-cycle accumulates with clear, result registers
+   * - Configuration unit
+     - ``snowcap_config_port``, ``snowcap_config_core``
+     - ``cfg_`` port and weight staging in ``clk_cfg``, four-phase crossing, register file in ``clk_core``
+
+Sizing
+~~~~~~
+
+``LANES`` sets the number of potential lanes, from 1 to 4, and is chosen at the first synthesis to come nearest the planned
+50,000 cells. The issue interval is ``I = ceil(26 / LANES)`` cycles, 13 at two lanes, so the block returns one result every
+``I`` cycles, 11.6 ns at two lanes. The cell count of each unit is recorded in the run table.
+
+Slice window
+------------
+
+Slices are counted in stream order from the last core reset, modulo 4096. Each slice buffer has a 12-bit stream tag and a
+valid bit. The issue side computes the stream number of an index as ``S = base + z``, where ``base`` is the sum of the
+latched depths of the finished passes. A new pass starts at the first index whose colour (parity of ``x + y + z``) differs
+from that of the last accepted index. At that index the depth of the finished pass is added to ``base`` and the current
+``LAST_Z + 1`` is latched as the depth of the new pass.
+
+A voxel at stream number ``S`` reads ``S - 1`` (unless ``z = 0``), ``S`` and ``S + 1`` (unless ``z`` is the pass's last
+slice). It is accepted only when all of them are resident. The loader takes the next slice of the stream only while that
+slice is at most ``S + 2``, where ``S`` belongs to the newest accepted or held index, into a buffer that is empty or holds a
+slice older than ``S - 1`` and is not being read. In steady state three buffers form the window and the fourth holds the
+next slice. At the end of a pass the look-ahead holds slices 0 and 1 of the next pass.
+
+The tags are 12 bits wide, not 3, because the scheduler may skip slices. With 3-bit tags a jump from ``z = 1`` to ``z = 9``
+would match slices 0 to 2 by their tags modulo 8. All comparisons of stream numbers are made modulo 4096 on differences
+below 2048, which holds because ``z`` is at most 511 and a pass adds at most 512.
+
+Pipeline
+--------
+
+The table gives the schedule of one voxel at ``LANES = 2``. Cycle 0 is the cycle after the rising edge that accepts the
+index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after accept
+     - Stage
+   * - 0
+     - Index in the input flops, stream numbers and buffer selects computed
+   * - 1 to 7
+     - Window reads from three slice SRAMs into the fill half of the window, weight set address formed
+   * - 8
+     - Window swap
+   * - 9 to 21
+     - Two neighbours a cycle into the select register, then the difference register
+   * - then ``LANE_STAGES``
+     - Potential lane stages, cut by logic delay
+   * - then 2
+     - Adder tree and accumulate
+   * - then 1
+     - Result register
+
+The lanes start on the first neighbours before the last ones are selected. The latency ``L`` is the package constant
+``LATENCY``. It is at most ``43 + I``, which is 56 cycles at two lanes, and is the same for every voxel because nothing after
+the accept can stall.
+
+Every register stage of the potential lane ends within 20% of the period (178 ps) of zero setup slack. A stage therefore
+holds 660 to 800 ps of logic at its threshold voltage, after clock-to-output, setup, 27 ps of uncertainty and the 5%
+derate. Multiplies that do not fit one stage are split at a carry-save boundary, and short steps such as the leading-zero
+count, the shifts, the ROM reads and the rounding increments are merged into a neighbouring multiply stage. The project's
+stage-balance report gives the worst setup slack into each lane stage at every placed and routed run.
+
+Configuration and crossing
+--------------------------
+
+The parameter registers live in ``clk_core``. The ``clk_cfg`` side holds only the port, the weight staging registers and
+the crossing. Every request that crosses is one complete operation: a register address with its 32-bit data, or a weight
+word address with its 64-bit word. It crosses as a four-phase request and acknowledge through two-flop synchronizers. The
+address, data and write flag are held in ``clk_cfg`` flops without reset, loaded only when a request is launched, and the
+core copies them into its own flops when it takes the request. Read data crosses back the same way, held in ``clk_core``
+flops without reset. A reset of either side therefore never changes data that the other side is about to sample.
+
+A write to a parameter register or a weight word first blocks new accepts and waits until no voxel is in flight, then
+writes all copies in one cycle. Each lane has its own copy of ``Q``, ``TSIGMA`` and ``SCALE``, placed with the lane and timed
+in one cycle. ``CONTROL.HOLD`` groups several writes into one update.
+
+Clocks, resets, clock gating and scan
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk_core``
+     - 889 ps
+     - Everything but the configuration port side
+   * - ``clk_cfg``
+     - 10 ns
+     - Configuration port, weight staging, crossing launch and capture
+
+The clocks are asynchronous to each other. In scan shift both run at 10 ns.
+
+Each domain has a reset synchronizer (``snowcap_reset_sync``, three flops) that turns its raw active-low reset into a
+synchronous reset. No ASAP7 scan flop has an asynchronous reset, so control state (valid bits, counters, tags, handshake
+and crossing control, the accumulate first flag) and the result registers use this synchronous reset. Datapath flops are
+qualified by valid bits and have no reset, which saves about 5,000 reset gates and about 40 ps in every lane stage. The
+clock-gate wrapper ORs its domain's reset into the enable, so that a synchronous reset reaches flops behind a closed gate.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``snowcap_clock_gate``, test enable on ``scan_en``), synchronizers
+(``snowcap_sync``) and SRAMs are instantiated only through wrappers. Each pipeline stage group and each register bank has
+its own gate.
+
+The design has full scan. Synthesis maps flops to ``DFFHQNx1`` to ``DFFHQNx3``, which are swapped to ``SDFH`` scan flops after
+the floorplan. Nine chains are stitched by location after global placement, chains 0 to 7 on ``clk_core`` and chain 8 on
+``clk_cfg``. No chain mixes domains or ends on a synchronizer's first stage. The scan ports stand in the RTL with
+``scan_out`` tied low, and the stitch connects them.
+
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk_core`` 889 ps, ``clk_cfg`` 10 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - both at 10 ns
+     - ``scan_en`` = 1
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAMs, which
+have only a typical view, by 10%. Every figure on an SRAM path is an estimate for that reason. Port budgets count from the
+mean clock arrival at the registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``sl_*``
+     - ``clk_core``
+     - 445 ps
+     - 445 ps
+   * - ``vi_*``
+     - ``clk_core``
+     - 355 ps
+     - 355 ps
+   * - ``res_*``
+     - ``clk_core``
+     -
+     - 355 ps
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_*``, resets, and every port in ``shift``
+     - the port's clock
+     - 40% of the period
+     - 40% of the period
+
+The paths between the clocks are the synchronizer inputs and the qualified address and data of the crossing. They keep a
+bound of one ``clk_core`` period (``set_max_delay -ignore_clock_latency``) with their hold check removed, so that the data is
+stable at the far side before the request is seen.
+
+Floorplan
+---------
+
+The outline is a rectangle, 3:2 wide, set by 56% starting utilization of the synthesized netlist with scan flops and the
+five macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Slice SRAM ``fakeram_256x64``
+     - 16.72 x 42.0 um, four: 2,809 um2
+   * - Weight SRAM ``fakeram7_128x64``
+     - 16.72 x 21.6 um, one: 361 um2
+   * - Standard cells at the first synthesis with scan flops
+     - 6,700 um2 (estimate, replaced by the measured figure at RTL freeze)
+   * - Core area at 56%
+     - (6,700 + 3,170) / 0.56 = 17,600 um2
+   * - Core width and height at 3:2
+     - 162.6 x 108.4 um
+
+Two slice SRAM rows of 42 um plus a 24 um mid band fill the 108 um core height, so the slice buffers stand as a 2 x 2 block
+on the west side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Slice buffers
+     - West. Column A on the west core edge, mirrored so that its pins face east. Column B about 22 um east of it with its
+       pins facing west. Rows flush with the north and south core edges.
+   * - Spine between the columns
+     - Slice loader write path, read capture, window, neighbour select and difference
+   * - Mid band between the rows
+     - ``sl_`` and ``vi_`` pins, their input flops, issue control
+   * - Lanes
+     - Lane 0 in the north half, lane 1 in the south half, data flowing west to east
+   * - Weight table
+     - East, mid-height between the lane bands, pins facing the weight multipliers
+   * - Accumulator and results
+     - East edge, ``res_`` pins on the east edge
+   * - Configuration unit
+     - South edge, with the ``cfg_``, clock, reset and scan pins
+
+Each macro has a halo and a partial placement blockage in front of its pin edge, so the channel mouths keep routing tracks.
+One cell row in front of each pin edge stays open for the hold buffers that the SRAM inputs need at FF. The SRAMs need 50 ps
+of hold against about 41 ps of scan-flop clock-to-output, so each of about 370 SRAM inputs takes one or two buffers.
+
+Signals route on M2 to M7. Rails are on M1 and M2, the power mesh on M8 and M9 with via stacks down, and straps over each
+macro reach its M4 power pins. The block's supply pins are on M9.
+
+Power grid
+----------
+
+The limit on static IR drop is 3% of the supply on each rail, at the workload's power with 4.0 mW for each slice SRAM and
+2.5 mW for the weight SRAM. The parent grid's drop adds to the block's, so the grid is designed for 2% at the block's pins,
+and the integration notes give the parent the remaining 1%.
