@@ -1,0 +1,247 @@
+// Potential lane
+
+module snowcap_lane
+    import snowcap_lane_pkg::*;
+(
+    input  logic               clk,
+    input  logic               rst,
+    input  logic               scan_en,
+    input  logic               in_valid,
+    input  logic               in_first,
+    input  logic               in_last,
+    input  logic signed [16:0] in_diff,
+    input  logic [15:0]        weight,
+    input  logic               param_load,
+    input  logic [31:0]        param_q,
+    input  logic [31:0]        param_tsigma,
+    input  logic [31:0]        param_scale,
+    output logic               out_valid,
+    output logic               out_first,
+    output logic               out_last,
+    output logic signed [31:0] out_potential,
+    output logic signed [31:0] out_influence,
+    output logic signed [31:0] out_curvature
+);
+
+    logic [LANE_STAGES:1] valid;
+    logic [LANE_STAGES:1] first;
+    logic [LANE_STAGES:1] last;
+
+    logic [Q_BITS-1:0]  q_field;
+    logic [16:0]        power_next;
+    logic [16:0]        param_power;
+    logic               param_quadratic;
+    logic signed [25:0] param_log_tsigma;
+    logic [23:0]        param_factor;
+
+    logic params_clk;
+    logic log2_clk;
+    logic exp2_clk;
+    logic recip_clk;
+    logic curvature_clk;
+    logic weight_clk;
+    logic products_clk;
+
+    logic        sign_s2;
+    logic        zero_s2;
+    logic [3:0]  exponent_s2;
+    logic [15:0] mantissa_s2;
+    logic [19:0] log2_s2;
+    logic [19:0] fraction_s6;
+    logic [5:0]  exponent_s6;
+    logic [20:0] recip_s9;
+    logic [20:0] fixed_s9;
+    logic [5:0]  exponent_s9;
+    logic [31:0] factor_low_s11;
+    logic [30:0] factor_high_s11;
+    logic [20:0] recip_s11;
+    logic [5:0]  exponent_s11;
+    logic        sign_s11;
+    logic [3:0]  difference_exponent_s11;
+    logic [5:0]  leading_s11;
+    logic [23:0] weight_s11;
+    logic [23:0] square_s11;
+    logic [23:0] linear_s11;
+
+    // Control pipeline
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid <= '0;
+            first <= '0;
+            last <= '0;
+        end else begin
+            valid <= {valid[LANE_STAGES-1:1], in_valid};
+            first <= {first[LANE_STAGES-1:1], in_first};
+            last <= {last[LANE_STAGES-1:1], in_last};
+        end
+    end
+
+    assign out_valid = valid[LANE_STAGES];
+    assign out_first = first[LANE_STAGES];
+    assign out_last = last[LANE_STAGES];
+
+    // Clamp q to 1.0 to 2.0 and keep 2 - q
+    assign q_field = param_q[Q_BITS-1:0];
+
+    always_comb begin
+        if (q_field[17])
+            power_next = 17'd0;
+        else if (!q_field[16])
+            power_next = 17'h10000;
+        else
+            power_next = 17'(18'h20000 - q_field);
+    end
+
+    // Lane copies of the parameter registers
+    snowcap_clock_gate u_params_gate (
+        .clk       (clk),
+        .enable    (param_load),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (params_clk)
+    );
+
+    always_ff @(posedge params_clk) begin
+        if (rst) begin
+            param_power <= 17'd0;
+            param_quadratic <= 1'b1;
+            param_log_tsigma <= TSIGMA_RESET[TSIGMA_BITS-1:0];
+            param_factor <= SCALE_RESET[SCALE_BITS-1:0];
+        end else begin
+            param_power <= power_next;
+            param_quadratic <= q_field[17];
+            param_log_tsigma <= param_tsigma[TSIGMA_BITS-1:0];
+            param_factor <= param_scale[SCALE_BITS-1:0];
+        end
+    end
+
+    // Normalize and log2
+    snowcap_clock_gate u_log2_gate (
+        .clk       (clk),
+        .enable    (in_valid | valid[1]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (log2_clk)
+    );
+
+    snowcap_lane_log2 u_log2 (
+        .clk         (log2_clk),
+        .diff        (in_diff),
+        .sign_s2     (sign_s2),
+        .zero_s2     (zero_s2),
+        .exponent_s2 (exponent_s2),
+        .mantissa_s2 (mantissa_s2),
+        .log2_s2     (log2_s2)
+    );
+
+    // Power and one-plus-g
+    snowcap_clock_gate u_exp2_gate (
+        .clk       (clk),
+        .enable    (|valid[5:2]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (exp2_clk)
+    );
+
+    snowcap_lane_exp2 u_exp2 (
+        .clk             (exp2_clk),
+        .zero_s2         (zero_s2),
+        .exponent_s2     (exponent_s2),
+        .log2_s2         (log2_s2),
+        .param_power     (param_power),
+        .param_quadratic (param_quadratic),
+        .param_tsigma    (param_log_tsigma),
+        .fraction_s6     (fraction_s6),
+        .exponent_s6     (exponent_s6)
+    );
+
+    // Reciprocal
+    snowcap_clock_gate u_recip_gate (
+        .clk       (clk),
+        .enable    (|valid[8:6]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (recip_clk)
+    );
+
+    snowcap_lane_recip u_recip (
+        .clk         (recip_clk),
+        .fraction_s6 (fraction_s6),
+        .exponent_s6 (exponent_s6),
+        .recip_s9    (recip_s9),
+        .fixed_s9    (fixed_s9),
+        .exponent_s9 (exponent_s9)
+    );
+
+    // Curvature factor
+    snowcap_clock_gate u_curvature_gate (
+        .clk       (clk),
+        .enable    (|valid[10:9]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (curvature_clk)
+    );
+
+    snowcap_lane_curvature u_curvature (
+        .clk             (curvature_clk),
+        .recip_s9        (recip_s9),
+        .fixed_s9        (fixed_s9),
+        .exponent_s9     (exponent_s9),
+        .param_power     (param_power),
+        .factor_low_s11  (factor_low_s11),
+        .factor_high_s11 (factor_high_s11),
+        .recip_s11       (recip_s11),
+        .exponent_s11    (exponent_s11)
+    );
+
+    // Weight and difference factors
+    snowcap_clock_gate u_weight_gate (
+        .clk       (clk),
+        .enable    (|valid[10:2]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (weight_clk)
+    );
+
+    snowcap_lane_weight u_weight (
+        .clk          (weight_clk),
+        .sign_s2      (sign_s2),
+        .exponent_s2  (exponent_s2),
+        .mantissa_s2  (mantissa_s2),
+        .weight       (weight),
+        .param_scale  (param_factor),
+        .sign_s11     (sign_s11),
+        .exponent_s11 (difference_exponent_s11),
+        .leading_s11  (leading_s11),
+        .weight_s11   (weight_s11),
+        .square_s11   (square_s11),
+        .linear_s11   (linear_s11)
+    );
+
+    // Output products
+    snowcap_clock_gate u_products_gate (
+        .clk       (clk),
+        .enable    (|valid[12:11]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (products_clk)
+    );
+
+    snowcap_lane_products u_products (
+        .clk                     (products_clk),
+        .factor_low_s11          (factor_low_s11),
+        .factor_high_s11         (factor_high_s11),
+        .recip_s11               (recip_s11),
+        .exponent_s11            (exponent_s11),
+        .sign_s11                (sign_s11),
+        .difference_exponent_s11 (difference_exponent_s11),
+        .leading_s11             (leading_s11),
+        .weight_s11              (weight_s11),
+        .square_s11              (square_s11),
+        .linear_s11              (linear_s11),
+        .potential_s13           (out_potential),
+        .influence_s13           (out_influence),
+        .curvature_s13           (out_curvature)
+    );
+
+endmodule

@@ -1,0 +1,41 @@
+# SNOWCAP-MRF sign-off configuration
+
+include = "signoff/snowcap_mrf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/snowcap_mrf/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/snowcap_mrf/base/6_final.odb"
+gds = "build/flow/results/asap7/snowcap_mrf/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM views
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so equivalence compares the functional mode"
+
+# Raw resets reach only their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each raw reset enters its domain through a reset synchronizer, and rst_core_n also through a synchronizer in clk_cfg for CFG_STATUS"
