@@ -37,8 +37,9 @@ A reset of ``clk_cfg`` alone returns the configuration port to idle and clears `
 Core traffic goes on undisturbed. A request that had already reached the core is completed by the core, but is not
 acknowledged at the port.
 
-No port accepts a transfer while the logic behind it is in reset: ``sl_ready`` and ``vi_ready`` are low while the core is
-in reset, and ``cfg_ack`` stays low while either domain is in reset.
+No port accepts a transfer while the logic behind it is in reset: ``sl_ready`` and ``vi_ready`` fall within four ``clk_core``
+cycles of the fall of ``rst_core_n`` and stay low until the core leaves reset, and ``cfg_ack`` stays low while either
+domain is in reset. A request is taken after a reset of ``clk_cfg`` only once ``cfg_req`` has been seen low.
 
 Slice load port
 ---------------
@@ -105,7 +106,7 @@ Voxel issue port
 
 Once ``vi_valid`` is high it must stay high, with ``vi_index`` stable, until the index is accepted. The block captures
 ``vi_index`` in every cycle, checks the held index, and raises ``vi_ready`` for one cycle only when the held index can be
-accepted. The first index after an idle period is therefore accepted no earlier than the third cycle after it is offered.
+accepted. The first index after an idle period is therefore accepted at the fourth rising edge after it is offered, at the earliest.
 
 An index is accepted when all of the following hold:
 
@@ -235,7 +236,7 @@ Registers
      - ``STATUS``
      - core
      - RO, W1C
-     - 0
+     - 1
      - Bit 0 ``IDLE`` (RO): no voxel in flight. Bit 1 ``SET_ERROR`` (W1C): a reserved set was issued.
    * - 0x02
      - ``LAST_Z``

@@ -89,24 +89,31 @@ index.
 
    * - Cycles after accept
      - Stage
-   * - 0
-     - Index in the input flops, stream numbers and buffer selects computed
-   * - 1 to 7
-     - Window reads from three slice SRAMs into the fill half of the window, weight set address formed
-   * - 8
+   * - 0 to 6
+     - Window reads, two words of three rows from each of the three slice SRAMs, into the fill half of the window.
+       The weight words of the voxel's set are read in step with the lanes.
+   * - 10
      - Window swap
-   * - 9 to 21
-     - Two neighbours a cycle into the select register, then the difference register
-   * - then ``LANE_STAGES``
-     - Potential lane stages, cut by logic delay
-   * - then 2
-     - Adder tree and accumulate
+   * - 11
+     - Select register, two neighbours a cycle
+   * - 12 to 24
+     - Difference register, feeding the lanes one step a cycle for ``I = 13`` steps
+   * - 13 + ``LANE_STAGES`` steps on
+     - Potential lane stages, cut by logic delay (``LANE_STAGES = 13``)
    * - then 1
-     - Result register
+     - Adder tree register over the lanes
+   * - then 1
+     - Accumulate, which loads the result registers on the last step
 
-The lanes start on the first neighbours before the last ones are selected. The latency ``L`` is the package constant
-``LATENCY``. It is at most ``43 + I``, which is 56 cycles at two lanes, and is the same for every voxel because nothing after
-the accept can stall.
+The lanes start on the first neighbours before the last ones are selected, so the latency is
+``L = 13 + I + LANE_STAGES``, the package constant ``LATENCY``: 39 cycles at two lanes. The requirement is at most
+``43 + I``, 56 cycles at two lanes, so the lane may grow to 30 stages. ``L`` is the same for every voxel because nothing
+after the accept can stall. The bench measures it on every result.
+
+The index check takes two cycles: the held index is checked in the cycle after it is captured, and ``vi_ready`` rises in
+the cycle after that. The accept AND on ``sl_valid`` feeds one more gate, into the ``sl_ready`` flop, so that ready falls
+at the edge that takes the last beat of a slice and never before. This is the only logic after a port other than the
+accept AND. The slice load port has 445 ps of budget, which leaves about 350 ps for the two gates.
 
 Every register stage of the potential lane ends within 20% of the period (178 ps) of zero setup slack. A stage therefore
 holds 660 to 800 ps of logic at its threshold voltage, after clock-to-output, setup, 27 ps of uncertainty and the 5%
