@@ -1,0 +1,95 @@
+# Lane stage balance
+
+# Every register stage of a potential lane must end within 20% of the clock period of zero setup slack. Stage k of a
+# lane is every register whose name ends in _s<k>, plus bit k of the valid, first and last shift registers.
+# Run inside the flow's environment: make stage-balance BALANCE_ODB=... [BALANCE_SPEF=...]
+
+set database $::env(BALANCE_ODB)
+set period_ps 889.0
+set window_ps [expr {0.2 * $period_ps}]
+set failures 0
+
+# Read the design at the slow corner
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {![file exists $database]} {
+    puts "stage_balance: FAIL, $database does not exist"
+    exit 1
+}
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
+    read_spef $::env(BALANCE_SPEF)
+    set source "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set source "placement estimates"
+}
+puts "stage_balance: [file tail $database], $source, window $window_ps ps"
+
+# Group lane registers by lane and stage
+set worst [dict create]
+set registers 0
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![regexp {^g_lane\[(\d+)\]\.u_lane/(.*)$} $name -> lane local]} {
+        continue
+    }
+    if {[regexp {_s(\d+)(\[\d+\])*(\$\S*)?$} $local -> stage]} {
+    } elseif {[regexp {^(valid|first|last)\[(\d+)\]} $local -> kind stage]} {
+    } else {
+        continue
+    }
+    set data_pins [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set slack ""
+    foreach pin $data_pins {
+        set pin_name [get_property $pin lib_pin_name]
+        if {$pin_name ni {D}} {
+            continue
+        }
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack eq "" || $pin_slack eq "INF"} {
+            continue
+        }
+        if {$slack eq "" || $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    incr registers
+    if {$slack eq ""} {
+        puts "stage_balance: FAIL, $name has no timed data input"
+        incr failures
+        continue
+    }
+    set key [list $lane $stage]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $slack $name]
+    }
+}
+if {$registers == 0} {
+    puts "stage_balance: FAIL, no lane stage register found"
+    exit 1
+}
+
+# Report each stage against the window
+puts [format "%-5s %-6s %10s  %-6s %s" lane stage "slack ps" result "worst register"]
+foreach key [lsort -command {apply {{a b} {
+        set order [expr {[lindex $a 0] - [lindex $b 0]}]
+        expr {$order != 0 ? $order : [lindex $a 1] - [lindex $b 1]}}}} [dict keys $worst]] {
+    lassign [dict get $worst $key] slack name
+    set slack_ps $slack
+    set result pass
+    if {$slack_ps < 0 || $slack_ps > $window_ps} {
+        set result FAIL
+        incr failures
+    }
+    puts [format "%-5s %-6s %10.1f  %-6s %s" {*}$key $slack_ps $result $name]
+}
+
+if {$failures} {
+    puts "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
+    exit 1
+}
+puts "stage_balance: PASS, $registers registers in [dict size $worst] stages"
+exit 0
