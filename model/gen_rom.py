@@ -24,6 +24,7 @@ def rom_function(rom):
     lines = [
         f"    localparam int {name}_SEGMENT_BITS = {rom.segment_bits};",
         f"    localparam int {name}_OFFSET_BITS = {rom.offset_bits};",
+        f"    localparam int {name}_SQUARE_BITS = {rom.square_bits};",
         f"    localparam int {name}_C0_BITS = {rom.c0_bits};",
         f"    localparam int {name}_C1_BITS = {rom.c1_bits};",
         f"    localparam int {name}_C2_BITS = {rom.c2_bits};",

@@ -25,10 +25,14 @@ PRODUCT_SHIFT_LIMIT = 45
 
 
 class PolynomialRom(NamedTuple):
-    """Piecewise-quadratic table: segment_bits select a segment, offset_bits index inside it."""
+    """Piecewise-quadratic table: segment_bits select a segment, offset_bits index inside it.
+
+    The c2 product uses only the top square_bits of the offset.
+    """
     name: str
     segment_bits: int
     offset_bits: int
+    square_bits: int
     c0_bits: int
     c1_bits: int
     c2_bits: int
@@ -89,7 +93,7 @@ def _signed_bits(value):
     return (value if value >= 0 else ~value).bit_length() + 1
 
 
-def build_rom(name, function, segment_bits, offset_bits, c0_bits, c1_bits, c2_bits):
+def build_rom(name, function, segment_bits, offset_bits, square_bits, c0_bits, c1_bits, c2_bits):
     """Fit and quantize one table. Segment 0 keeps c0 at the exact function value at 0."""
     scale = 1 << (MANTISSA_FRACTION + GUARD_BITS)
     segments = 1 << segment_bits
@@ -103,7 +107,8 @@ def build_rom(name, function, segment_bits, offset_bits, c0_bits, c1_bits, c2_bi
             if _signed_bits(value) > bits:
                 raise ValueError(f"{name} segment {segment}: coefficient {value} needs more than {bits} bits")
         coefficients.append(quantized)
-    return PolynomialRom(name, segment_bits, offset_bits, c0_bits, c1_bits, c2_bits, tuple(coefficients))
+    return PolynomialRom(name, segment_bits, offset_bits, square_bits, c0_bits, c1_bits, c2_bits,
+                         tuple(coefficients))
 
 
 def _log2_function(f):
@@ -118,9 +123,9 @@ def _recip_function(f):
     return 1.0 / (1.0 + f)
 
 
-LOG2_ROM = build_rom("log2", _log2_function, 6, 9, 27, 22, 15)
-EXP2_ROM = build_rom("exp2", _exp2_function, 5, 15, 28, 23, 16)
-RECIP_ROM = build_rom("recip", _recip_function, 6, 14, 28, 21, 15)
+LOG2_ROM = build_rom("log2", _log2_function, 6, 9, 9, 27, 22, 15)
+EXP2_ROM = build_rom("exp2", _exp2_function, 5, 15, 12, 28, 23, 16)
+RECIP_ROM = build_rom("recip", _recip_function, 6, 14, 11, 28, 21, 15)
 
 
 def round_half_even(value, bits):
@@ -140,7 +145,8 @@ def evaluate_rom(rom, code):
     segment = code >> rom.offset_bits
     offset = code & ((1 << rom.offset_bits) - 1)
     c0, c1, c2 = rom.coefficients[segment]
-    inner = c1 + ((c2 * offset) >> rom.offset_bits)
+    dropped = rom.offset_bits - rom.square_bits
+    inner = c1 + ((c2 * (offset >> dropped)) >> rom.square_bits)
     total = c0 + ((inner * offset) >> rom.offset_bits)
     return round_half_even(total, GUARD_BITS)
 

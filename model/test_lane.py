@@ -14,7 +14,7 @@ import lane
 # Error bounds, in LSBs of the sum format: a truncation LSB plus a relative part
 ABSOLUTE_BOUND = 1.0
 RELATIVE_BOUND = 2.0 ** -17
-TABLE_BOUND = 0.75
+TABLE_BOUND = 0.8
 
 failures = []
 

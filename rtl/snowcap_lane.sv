@@ -42,26 +42,26 @@ module snowcap_lane
     logic weight_clk;
     logic products_clk;
 
-    logic        sign_s2;
-    logic        zero_s2;
-    logic [3:0]  exponent_s2;
-    logic [15:0] mantissa_s2;
-    logic [19:0] log2_s2;
-    logic [19:0] fraction_s6;
-    logic [5:0]  exponent_s6;
-    logic [20:0] recip_s9;
-    logic [20:0] fixed_s9;
-    logic [5:0]  exponent_s9;
-    logic [31:0] factor_low_s11;
-    logic [30:0] factor_high_s11;
-    logic [20:0] recip_s11;
-    logic [5:0]  exponent_s11;
-    logic        sign_s11;
-    logic [3:0]  difference_exponent_s11;
-    logic [5:0]  leading_s11;
-    logic [23:0] weight_s11;
-    logic [23:0] square_s11;
-    logic [23:0] linear_s11;
+    logic               sign_s4;
+    logic               zero_s4;
+    logic [3:0]         exponent_s4;
+    logic [15:0]        mantissa_s4;
+    logic signed [27:0] log2_u_s4;
+    logic               zero_s9;
+    logic signed [6:0]  y_integer_s9;
+    logic [20:0]        g_mantissa_s9;
+    logic [20:0]        recip_s13;
+    logic [20:0]        fixed_s13;
+    logic [5:0]         exponent_s13;
+    logic [20:0]        factor_s17;
+    logic [20:0]        recip_s17;
+    logic [5:0]         exponent_s17;
+    logic               sign_s17;
+    logic [3:0]         difference_exponent_s17;
+    logic [5:0]         leading_s17;
+    logic [23:0]        weight_s17;
+    logic [23:0]        square_s17;
+    logic [23:0]        linear_s17;
 
     // Control pipeline
     always_ff @(posedge clk) begin
@@ -118,86 +118,86 @@ module snowcap_lane
     // Normalize and log2
     snowcap_clock_gate u_log2_gate (
         .clk       (clk),
-        .enable    (in_valid | valid[1]),
+        .enable    (in_valid | (|valid[3:1])),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (log2_clk)
     );
 
     snowcap_lane_log2 u_log2 (
-        .clk         (log2_clk),
-        .diff        (in_diff),
-        .sign_s2     (sign_s2),
-        .zero_s2     (zero_s2),
-        .exponent_s2 (exponent_s2),
-        .mantissa_s2 (mantissa_s2),
-        .log2_s2     (log2_s2)
+        .clk          (log2_clk),
+        .diff         (in_diff),
+        .param_tsigma (param_log_tsigma),
+        .sign_s4      (sign_s4),
+        .zero_s4      (zero_s4),
+        .exponent_s4  (exponent_s4),
+        .mantissa_s4  (mantissa_s4),
+        .log2_u_s4    (log2_u_s4)
     );
 
-    // Power and one-plus-g
+    // Power of u
     snowcap_clock_gate u_exp2_gate (
         .clk       (clk),
-        .enable    (|valid[5:2]),
+        .enable    (|valid[8:4]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (exp2_clk)
     );
 
     snowcap_lane_exp2 u_exp2 (
-        .clk             (exp2_clk),
-        .zero_s2         (zero_s2),
-        .exponent_s2     (exponent_s2),
-        .log2_s2         (log2_s2),
-        .param_power     (param_power),
-        .param_quadratic (param_quadratic),
-        .param_tsigma    (param_log_tsigma),
-        .fraction_s6     (fraction_s6),
-        .exponent_s6     (exponent_s6)
+        .clk           (exp2_clk),
+        .zero_s4       (zero_s4),
+        .log2_u_s4     (log2_u_s4),
+        .param_power   (param_power),
+        .zero_s9       (zero_s9),
+        .y_integer_s9  (y_integer_s9),
+        .g_mantissa_s9 (g_mantissa_s9)
     );
 
-    // Reciprocal
+    // Reciprocal of one plus g
     snowcap_clock_gate u_recip_gate (
         .clk       (clk),
-        .enable    (|valid[8:6]),
+        .enable    (|valid[12:9]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (recip_clk)
     );
 
     snowcap_lane_recip u_recip (
-        .clk         (recip_clk),
-        .fraction_s6 (fraction_s6),
-        .exponent_s6 (exponent_s6),
-        .recip_s9    (recip_s9),
-        .fixed_s9    (fixed_s9),
-        .exponent_s9 (exponent_s9)
+        .clk             (recip_clk),
+        .zero_s9         (zero_s9),
+        .y_integer_s9    (y_integer_s9),
+        .g_mantissa_s9   (g_mantissa_s9),
+        .param_quadratic (param_quadratic),
+        .recip_s13       (recip_s13),
+        .fixed_s13       (fixed_s13),
+        .exponent_s13    (exponent_s13)
     );
 
     // Curvature factor
     snowcap_clock_gate u_curvature_gate (
         .clk       (clk),
-        .enable    (|valid[10:9]),
+        .enable    (|valid[16:13]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (curvature_clk)
     );
 
     snowcap_lane_curvature u_curvature (
-        .clk             (curvature_clk),
-        .recip_s9        (recip_s9),
-        .fixed_s9        (fixed_s9),
-        .exponent_s9     (exponent_s9),
-        .param_power     (param_power),
-        .factor_low_s11  (factor_low_s11),
-        .factor_high_s11 (factor_high_s11),
-        .recip_s11       (recip_s11),
-        .exponent_s11    (exponent_s11)
+        .clk          (curvature_clk),
+        .recip_s13    (recip_s13),
+        .fixed_s13    (fixed_s13),
+        .exponent_s13 (exponent_s13),
+        .param_power  (param_power),
+        .factor_s17   (factor_s17),
+        .recip_s17    (recip_s17),
+        .exponent_s17 (exponent_s17)
     );
 
     // Weight and difference factors
     snowcap_clock_gate u_weight_gate (
         .clk       (clk),
-        .enable    (|valid[10:2]),
+        .enable    (|valid[16:4]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (weight_clk)
@@ -205,23 +205,23 @@ module snowcap_lane
 
     snowcap_lane_weight u_weight (
         .clk          (weight_clk),
-        .sign_s2      (sign_s2),
-        .exponent_s2  (exponent_s2),
-        .mantissa_s2  (mantissa_s2),
+        .sign_s4      (sign_s4),
+        .exponent_s4  (exponent_s4),
+        .mantissa_s4  (mantissa_s4),
         .weight       (weight),
         .param_scale  (param_factor),
-        .sign_s11     (sign_s11),
-        .exponent_s11 (difference_exponent_s11),
-        .leading_s11  (leading_s11),
-        .weight_s11   (weight_s11),
-        .square_s11   (square_s11),
-        .linear_s11   (linear_s11)
+        .sign_s17     (sign_s17),
+        .exponent_s17 (difference_exponent_s17),
+        .leading_s17  (leading_s17),
+        .weight_s17   (weight_s17),
+        .square_s17   (square_s17),
+        .linear_s17   (linear_s17)
     );
 
     // Output products
     snowcap_clock_gate u_products_gate (
         .clk       (clk),
-        .enable    (|valid[12:11]),
+        .enable    (|valid[18:17]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (products_clk)
@@ -229,19 +229,18 @@ module snowcap_lane
 
     snowcap_lane_products u_products (
         .clk                     (products_clk),
-        .factor_low_s11          (factor_low_s11),
-        .factor_high_s11         (factor_high_s11),
-        .recip_s11               (recip_s11),
-        .exponent_s11            (exponent_s11),
-        .sign_s11                (sign_s11),
-        .difference_exponent_s11 (difference_exponent_s11),
-        .leading_s11             (leading_s11),
-        .weight_s11              (weight_s11),
-        .square_s11              (square_s11),
-        .linear_s11              (linear_s11),
-        .potential_s13           (out_potential),
-        .influence_s13           (out_influence),
-        .curvature_s13           (out_curvature)
+        .factor_s17              (factor_s17),
+        .recip_s17               (recip_s17),
+        .exponent_s17            (exponent_s17),
+        .sign_s17                (sign_s17),
+        .difference_exponent_s17 (difference_exponent_s17),
+        .leading_s17             (leading_s17),
+        .weight_s17              (weight_s17),
+        .square_s17              (square_s17),
+        .linear_s17              (linear_s17),
+        .potential_s19           (out_potential),
+        .influence_s19           (out_influence),
+        .curvature_s19           (out_curvature)
     );
 
 endmodule

@@ -5,33 +5,45 @@ module snowcap_lane_log2
 (
     input  logic               clk,
     input  logic signed [16:0] diff,
-    output logic               sign_s2,
-    output logic               zero_s2,
-    output logic [3:0]         exponent_s2,
-    output logic [15:0]        mantissa_s2,
-    output logic [19:0]        log2_s2
+    input  logic signed [25:0] param_tsigma,
+    output logic               sign_s4,
+    output logic               zero_s4,
+    output logic [3:0]         exponent_s4,
+    output logic [15:0]        mantissa_s4,
+    output logic signed [27:0] log2_u_s4
 );
 
     logic [16:0]        absolute;
     logic [15:0]        magnitude;
     logic [3:0]         leading;
-    logic [15:0]        normalized;
-    logic signed [14:0] c2;
-    logic signed [21:0] c1;
-    logic signed [26:0] c0;
-    logic signed [24:0] c2_offset;
 
     logic               sign_s1;
     logic               zero_s1;
     logic [3:0]         exponent_s1;
     logic [15:0]        mantissa_s1;
-    logic signed [26:0] c0_s1;
-    logic signed [21:0] c1_s1;
-    logic signed [24:0] c2_offset_s1;
 
-    logic signed [22:0] inner;
-    logic signed [32:0] product;
-    logic signed [27:0] total;
+    logic signed [14:0] c2;
+    logic signed [21:0] c1;
+    logic signed [26:0] c0;
+
+    logic               sign_s2;
+    logic               zero_s2;
+    logic [3:0]         exponent_s2;
+    logic [15:0]        mantissa_s2;
+    logic signed [26:0] c0_s2;
+    logic signed [21:0] c1_s2;
+    logic signed [24:0] c2_offset_s2;
+
+    logic signed [15:0] c2_term;
+    logic signed [9:0]  offset;
+    logic signed [36:0] accumulated;
+
+    logic               sign_s3;
+    logic               zero_s3;
+    logic [3:0]         exponent_s3;
+    logic [15:0]        mantissa_s3;
+    logic [27:0]        total_s3;
+
     logic               round_up;
 
     // Take the magnitude, saturating the code -65536 that no Q4.12 difference reaches
@@ -47,36 +59,48 @@ module snowcap_lane_log2
         end
     end
 
-    assign normalized = magnitude << leading;
-
-    // Read the segment and start the quadratic
-    assign {c2, c1, c0} = log2_coefficients(normalized[14:9]);
-    assign c2_offset = c2 * signed'({1'b0, normalized[8:0]});
-
     always_ff @(posedge clk) begin
         sign_s1 <= diff[16];
         zero_s1 <= (magnitude == 16'd0);
         exponent_s1 <= ~leading;
-        mantissa_s1 <= normalized;
-        c0_s1 <= c0;
-        c1_s1 <= c1;
-        c2_offset_s1 <= c2_offset;
+        mantissa_s1 <= magnitude << leading;
     end
 
-    // Finish the quadratic
-    assign inner = c1_s1 + (c2_offset_s1 >>> 9);
-    assign product = inner * signed'({1'b0, mantissa_s1[8:0]});
-    assign total = c0_s1 + (product >>> 9);
-
-    // Round half to even
-    assign round_up = total[5] & ((|total[4:0]) | total[6]);
+    // Read the segment and form the c2 product
+    assign {c2, c1, c0} = log2_coefficients(mantissa_s1[14:9]);
 
     always_ff @(posedge clk) begin
         sign_s2 <= sign_s1;
         zero_s2 <= zero_s1;
         exponent_s2 <= exponent_s1;
         mantissa_s2 <= mantissa_s1;
-        log2_s2 <= total[25:6] + 20'(round_up);
+        c0_s2 <= c0;
+        c1_s2 <= c1;
+        c2_offset_s2 <= c2 * signed'({1'b0, mantissa_s1[8:0]});
+    end
+
+    // Sum c0 and the offset times c1 + c2 term in one tree
+    assign c2_term = 16'(c2_offset_s2 >>> 9);
+    assign offset = signed'({1'b0, mantissa_s2[8:0]});
+    assign accumulated = (37'(c0_s2) <<< 9) + c1_s2 * offset + c2_term * offset;
+
+    always_ff @(posedge clk) begin
+        sign_s3 <= sign_s2;
+        zero_s3 <= zero_s2;
+        exponent_s3 <= exponent_s2;
+        mantissa_s3 <= mantissa_s2;
+        total_s3 <= accumulated[36:9];
+    end
+
+    // Round half to even and subtract log2(T sigma)
+    assign round_up = total_s3[5] & ((|total_s3[4:0]) | total_s3[6]);
+
+    always_ff @(posedge clk) begin
+        sign_s4 <= sign_s3;
+        zero_s4 <= zero_s3;
+        exponent_s4 <= exponent_s3;
+        mantissa_s4 <= mantissa_s3;
+        log2_u_s4 <= signed'({4'b0, exponent_s3, total_s3[25:6]}) + signed'({27'd0, round_up}) - param_tsigma;
     end
 
 endmodule

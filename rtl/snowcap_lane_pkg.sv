@@ -3,8 +3,8 @@
 package snowcap_lane_pkg;
 
     // Latency and weight timing
-    localparam int LANE_STAGES = 13;
-    localparam int LANE_WEIGHT_DELAY = 7;
+    localparam int LANE_STAGES = 19;
+    localparam int LANE_WEIGHT_DELAY = 12;
 
     // Port widths
     localparam int DIFF_BITS = 17;

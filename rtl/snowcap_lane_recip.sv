@@ -1,75 +1,111 @@
-// Lane reciprocal
+// Lane reciprocal of one plus g
 
 module snowcap_lane_recip
     import snowcap_lane_rom_pkg::*;
 (
-    input  logic        clk,
-    input  logic [19:0] fraction_s6,
-    input  logic [5:0]  exponent_s6,
-    output logic [20:0] recip_s9,
-    output logic [20:0] fixed_s9,
-    output logic [5:0]  exponent_s9
+    input  logic              clk,
+    input  logic              zero_s9,
+    input  logic signed [6:0] y_integer_s9,
+    input  logic [20:0]       g_mantissa_s9,
+    input  logic              param_quadratic,
+    output logic [20:0]       recip_s13,
+    output logic [20:0]       fixed_s13,
+    output logic [5:0]        exponent_s13
 );
 
-    logic signed [14:0] c2;
-    logic signed [20:0] c1;
-    logic signed [27:0] c0;
-    logic signed [29:0] c2_offset;
+    logic [20:0]        g_mantissa;
+    logic signed [6:0]  g_exponent;
+    logic [21:0]        plus_one;
+    logic [20:0]        plus_g;
+    logic [20:0]        sum_mantissa;
+    logic [5:0]         sum_exponent;
 
-    logic [13:0]        offset_s7;
-    logic [5:0]         exponent_s7;
-    logic signed [27:0] c0_s7;
-    logic signed [20:0] c1_s7;
-    logic signed [29:0] c2_offset_s7;
+    logic [5:0]         exponent_s10;
+    logic [13:0]        offset_s10;
+    logic signed [14:0] c2_s10;
+    logic signed [20:0] c1_s10;
+    logic signed [27:0] c0_s10;
 
-    logic signed [21:0] inner;
-    logic signed [29:0] product_low;
-    logic signed [29:0] product_high;
+    logic [5:0]         exponent_s11;
+    logic [13:0]        offset_s11;
+    logic signed [20:0] c1_s11;
+    logic signed [27:0] c0_s11;
+    logic signed [26:0] c2_offset_s11;
 
-    logic [5:0]         exponent_s8;
-    logic signed [27:0] c0_s8;
-    logic signed [29:0] product_low_s8;
-    logic signed [29:0] product_high_s8;
+    logic signed [15:0] c2_term;
+    logic signed [7:0]  offset_low;
+    logic signed [7:0]  offset_high;
 
-    logic signed [36:0] product;
-    logic signed [27:0] total;
+    logic [5:0]         exponent_s12;
+    logic signed [42:0] sum_low_s12;
+    logic signed [29:0] sum_high_s12;
+
+    logic signed [42:0] accumulated;
+    logic [27:0]        total;
     logic               round_up;
     logic [20:0]        recip;
 
-    // Read the segment and start the quadratic
-    assign {c2, c1, c0} = recip_coefficients(fraction_s6[19:14]);
-    assign c2_offset = c2 * signed'({1'b0, fraction_s6[13:0]});
+    // Force g to 1 for a zero difference; q below 2 is handled after the add
+    assign g_mantissa = zero_s9 ? 21'h100000 : g_mantissa_s9;
+    assign g_exponent = zero_s9 ? 7'sd0 : y_integer_s9;
 
-    always_ff @(posedge clk) begin
-        offset_s7 <= fraction_s6[13:0];
-        exponent_s7 <= exponent_s6;
-        c0_s7 <= c0;
-        c1_s7 <= c1;
-        c2_offset_s7 <= c2_offset;
+    // Add one, aligned to the larger operand, truncating the smaller
+    assign plus_one = 22'(g_mantissa) + 22'(21'h100000 >> g_exponent[5:0]);
+    assign plus_g = 21'h100000 + (g_mantissa >> 6'(-g_exponent));
+
+    always_comb begin
+        if (zero_s9 && !param_quadratic) begin
+            sum_mantissa = 21'h100000;
+            sum_exponent = 6'd0;
+        end else if (g_exponent[6]) begin
+            sum_mantissa = plus_g;
+            sum_exponent = 6'd0;
+        end else if (plus_one[21]) begin
+            sum_mantissa = plus_one[21:1];
+            sum_exponent = g_exponent[5:0] + 6'd1;
+        end else begin
+            sum_mantissa = plus_one[20:0];
+            sum_exponent = g_exponent[5:0];
+        end
     end
 
-    // Split the second product of the quadratic
-    assign inner = c1_s7 + (c2_offset_s7 >>> 14);
-    assign product_low = inner * signed'({1'b0, offset_s7[6:0]});
-    assign product_high = inner * signed'({1'b0, offset_s7[13:7]});
+    // Read the segment of 1 / (1 + g)
+    always_ff @(posedge clk) begin
+        exponent_s10 <= sum_exponent;
+        offset_s10 <= sum_mantissa[13:0];
+        {c2_s10, c1_s10, c0_s10} <= recip_coefficients(sum_mantissa[19:14]);
+    end
+
+    // Form the c2 product on the top offset bits
+    always_ff @(posedge clk) begin
+        exponent_s11 <= exponent_s10;
+        offset_s11 <= offset_s10;
+        c1_s11 <= c1_s10;
+        c0_s11 <= c0_s10;
+        c2_offset_s11 <= c2_s10 * signed'({1'b0, offset_s10[13:3]});
+    end
+
+    // Split the offset times c1 + c2 term, with c0 in the low half
+    assign c2_term = 16'(c2_offset_s11 >>> 11);
+    assign offset_low = signed'({1'b0, offset_s11[6:0]});
+    assign offset_high = signed'({1'b0, offset_s11[13:7]});
 
     always_ff @(posedge clk) begin
-        exponent_s8 <= exponent_s7;
-        c0_s8 <= c0_s7;
-        product_low_s8 <= product_low;
-        product_high_s8 <= product_high;
+        exponent_s12 <= exponent_s11;
+        sum_low_s12 <= (43'(c0_s11) <<< 14) + c1_s11 * offset_low + c2_term * offset_low;
+        sum_high_s12 <= c1_s11 * offset_high + c2_term * offset_high;
     end
 
     // Finish the quadratic, round half to even and scale r into fixed point
-    assign product = product_low_s8 + (37'(product_high_s8) <<< 7);
-    assign total = c0_s8 + (product >>> 14);
+    assign accumulated = sum_low_s12 + (43'(sum_high_s12) <<< 7);
+    assign total = accumulated[41:14];
     assign round_up = total[5] & ((|total[4:0]) | total[6]);
     assign recip = total[26:6] + 21'(round_up);
 
     always_ff @(posedge clk) begin
-        recip_s9 <= recip;
-        fixed_s9 <= recip >> exponent_s8;
-        exponent_s9 <= exponent_s8;
+        recip_s13 <= recip;
+        fixed_s13 <= recip >> exponent_s12;
+        exponent_s13 <= exponent_s12;
     end
 
 endmodule

@@ -6,6 +6,7 @@ package snowcap_lane_rom_pkg;
 
     localparam int LOG2_SEGMENT_BITS = 6;
     localparam int LOG2_OFFSET_BITS = 9;
+    localparam int LOG2_SQUARE_BITS = 9;
     localparam int LOG2_C0_BITS = 27;
     localparam int LOG2_C1_BITS = 22;
     localparam int LOG2_C2_BITS = 15;
@@ -83,6 +84,7 @@ package snowcap_lane_rom_pkg;
 
     localparam int EXP2_SEGMENT_BITS = 5;
     localparam int EXP2_OFFSET_BITS = 15;
+    localparam int EXP2_SQUARE_BITS = 12;
     localparam int EXP2_C0_BITS = 28;
     localparam int EXP2_C1_BITS = 23;
     localparam int EXP2_C2_BITS = 16;
@@ -128,6 +130,7 @@ package snowcap_lane_rom_pkg;
 
     localparam int RECIP_SEGMENT_BITS = 6;
     localparam int RECIP_OFFSET_BITS = 14;
+    localparam int RECIP_SQUARE_BITS = 11;
     localparam int RECIP_C0_BITS = 28;
     localparam int RECIP_C1_BITS = 21;
     localparam int RECIP_C2_BITS = 15;

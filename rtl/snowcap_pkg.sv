@@ -3,7 +3,7 @@
 package snowcap_pkg;
 
     // Lane count and issue interval
-    localparam int LANES = 2;
+    localparam int LANES = 1;
     localparam int NEIGHBOURS = 26;
 
     function automatic int issue_interval(input int lanes);
