@@ -13,7 +13,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: synth floorplan place clean-flow
+.PHONY: synth floorplan place stage-balance clean-flow
 
 # ORFS rebuilds a stage when its inputs change, but not when a hook script in flow/ does: run clean-flow after editing one.
 
@@ -32,5 +32,52 @@ place: floorplan
 	scripts/slvt_share $(RESULTS)/3_3_place_gp.odb
 	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
 
+stage-balance:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
+		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
+
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# Model, vectors and benches
+PYTHON ?= python3
+SIGNOFF = signoff run signoff/snowcap_mrf.toml
+LANE_BENCH = build/lane/verilator/Vsnowcap_lane_tb
+LANE_SOURCES = rtl/snowcap_lane_rom_pkg.sv rtl/snowcap_lane_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/snowcap_clock_gate.sv \
+	$(filter rtl/snowcap_lane_%.sv,$(filter-out rtl/snowcap_lane_pkg.sv rtl/snowcap_lane_rom_pkg.sv,$(shell $(PYTHON) -c \
+	"import json; print(' '.join(json.load(open('design.json'))['files']))"))) rtl/snowcap_lane.sv tests/lane/snowcap_lane_tb.sv
+
+.PHONY: model vectors vectors-check lane-test bench mutants fourstate early test ci
+
+model:
+	$(PYTHON) model/test_lane.py
+	$(PYTHON) model/snowcap.py check
+
+vectors:
+	$(PYTHON) model/gen_rom.py
+	$(PYTHON) model/gen_lane_vectors.py
+	$(PYTHON) model/gen_cases.py
+
+# Regenerate every generated file and fail if any differs from the committed one
+vectors-check: vectors
+	git diff --exit-code --stat -- rtl/snowcap_lane_rom_pkg.sv tests/cases
+
+lane-test:
+	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module snowcap_lane_tb -Mdir build/lane/verilator $(LANE_SOURCES)
+	$(LANE_BENCH)
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
+
+fourstate:
+	scripts/fourstate_reset
+
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
+
+test: model vectors-check lane-test bench mutants fourstate
+
+ci: test early

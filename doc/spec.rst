@@ -56,8 +56,9 @@ Sizing
 ~~~~~~
 
 ``LANES`` sets the number of potential lanes, from 1 to 4, and is chosen at the first synthesis to come nearest the planned
-50,000 cells. The issue interval is ``I = ceil(26 / LANES)`` cycles, 13 at two lanes, so the block returns one result every
-``I`` cycles, 11.6 ns at two lanes. The cell count of each unit is recorded in the run table.
+50,000 cells. The trial synthesis counted 97,911 cells at two lanes, of which each lane took about 42,000, so ``LANES`` is 1
+(about 56,000 cells at one lane). The issue interval is ``I = ceil(26 / LANES)`` cycles, 26 at one lane, so the block
+returns one result every 23.1 ns. The run records in ``runs/`` give the cell count of each unit.
 
 Slice window
 ------------
@@ -81,7 +82,7 @@ below 2048, which holds because ``z`` is at most 511 and a pass adds at most 512
 Pipeline
 --------
 
-The table gives the schedule of one voxel at ``LANES = 2``. Cycle 0 is the cycle after the rising edge that accepts the
+The table gives the schedule of one voxel at ``LANES = 1``. Cycle 0 is the cycle after the rising edge that accepts the
 index.
 
 .. list-table::
@@ -94,20 +95,20 @@ index.
        The weight words of the voxel's set are read in step with the lanes.
    * - 10
      - Window swap
-   * - 11
-     - Select register, two neighbours a cycle
-   * - 12 to 24
-     - Difference register, feeding the lanes one step a cycle for ``I = 13`` steps
-   * - 13 + ``LANE_STAGES`` steps on
-     - Potential lane stages, cut by logic delay (``LANE_STAGES = 13``)
+   * - 11 to 36
+     - Select register, one neighbour a cycle for ``I = 26`` steps
+   * - 12 to 37
+     - Difference register, feeding the lane
+   * - 13 to 56
+     - Potential lane stages, cut by logic delay (``LANE_STAGES = 19``)
    * - then 1
      - Adder tree register over the lanes
    * - then 1
      - Accumulate, which loads the result registers on the last step
 
 The lanes start on the first neighbours before the last ones are selected, so the latency is
-``L = 13 + I + LANE_STAGES``, the package constant ``LATENCY``: 39 cycles at two lanes. The requirement is at most
-``43 + I``, 56 cycles at two lanes, so the lane may grow to 30 stages. ``L`` is the same for every voxel because nothing
+``L = 13 + I + LANE_STAGES``, the package constant ``LATENCY``: 58 cycles at one lane. The requirement is at most
+``43 + I``, 69 cycles at one lane (56 at two), so the lane may grow to 30 stages. ``L`` is the same for every voxel because nothing
 after the accept can stall. The bench measures it on every result.
 
 The index check takes two cycles: the held index is checked in the cycle after it is captured, and ``vi_ready`` rises in
@@ -238,14 +239,14 @@ five macros.
      - 16.72 x 42.0 um, four: 2,809 um2
    * - Weight SRAM ``fakeram7_128x64``
      - 16.72 x 21.6 um, one: 361 um2
-   * - Standard cells at the first synthesis with scan flops
-     - 6,700 um2 (estimate, replaced by the measured figure at RTL freeze)
+   * - Standard cells at synthesis with scan flops
+     - 8,356 um2 (run ``abc1``; the outline is recomputed from each synthesis until RTL freeze)
    * - Core area at 56%
-     - (6,700 + 3,170) / 0.56 = 17,600 um2
+     - (8,356 + 3,170) / 0.56 = 20,580 um2
    * - Core width and height at 3:2
-     - 162.6 x 108.4 um
+     - 177.1 x 116.6 um, on the placement grid
 
-Two slice SRAM rows of 42 um plus a 24 um mid band fill the 108 um core height, so the slice buffers stand as a 2 x 2 block
+Two slice SRAM rows of 42 um plus a mid band of 32.6 um fill the core height, so the slice buffers stand as a 2 x 2 block
 on the west side.
 
 .. list-table::
@@ -260,8 +261,9 @@ on the west side.
      - Slice loader write path, read capture, window, neighbour select and difference
    * - Mid band between the rows
      - ``sl_`` and ``vi_`` pins, their input flops, issue control
-   * - Lanes
-     - Lane 0 in the north half, lane 1 in the south half, data flowing west to east
+   * - Lane
+     - The east part of the core, data flowing west to east. At two lanes, lane 0 takes the north half and lane 1 the
+       south half.
    * - Weight table
      - East, mid-height between the lane bands, pins facing the weight multipliers
    * - Accumulator and results

@@ -25,6 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# ABC's area script maps by delay against the liberty (map -B, upsizing). With the speed script every lane stage
+# missed by 420 to 720 ps after global placement; with this one the worst stage missed by about 105 ps.
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
@@ -44,4 +47,4 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

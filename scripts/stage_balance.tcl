@@ -31,6 +31,7 @@ puts "stage_balance: [file tail $database], $source, window $window_ps ps"
 # Group lane registers by lane and stage
 set worst [dict create]
 set registers 0
+set tied 0
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
     if {![regexp {^g_lane\[(\d+)\]\.u_lane/(.*)$} $name -> lane local]} {
@@ -58,6 +59,12 @@ foreach cell [all_registers -cells] {
     }
     incr registers
     if {$slack eq ""} {
+        # A register whose data input is tied has no path: it is counted, not judged
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/D]] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            incr tied
+            continue
+        }
         puts "stage_balance: FAIL, $name has no timed data input"
         incr failures
         continue
@@ -87,9 +94,10 @@ foreach key [lsort -command {apply {{a b} {
     puts [format "%-5s %-6s %10.1f  %-6s %s" {*}$key $slack_ps $result $name]
 }
 
+puts "stage_balance: $tied registers have a tied data input"
 if {$failures} {
     puts "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
     exit 1
 }
-puts "stage_balance: PASS, $registers registers in [dict size $worst] stages"
+puts "stage_balance: PASS, $registers registers in [dict size $worst] stages, $tied with a tied input"
 exit 0
