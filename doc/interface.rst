@@ -211,8 +211,10 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdat
 ``cfg_ack`` is high. It then lowers ``cfg_req`` for at least one cycle before the next request. The block takes a request
 only after it has seen ``cfg_req`` low since the last acknowledge. ``cfg_rdata`` holds its value outside the acknowledge
 cycle. Configuration-side registers answer within three ``clk_cfg`` cycles. A core-side register is reached through a
-four-phase request and acknowledge crossing with two-flop synchronizers on both sides, which takes about six ``clk_cfg``
-cycles plus any wait for the pipeline to drain.
+four-phase request and acknowledge crossing with two-flop synchronizers on both sides. At the nominal clocks a ``CONTROL``
+or ``STATUS`` access is acknowledged within six ``clk_cfg`` cycles, counted from the first ``clk_cfg`` edge that samples
+``cfg_req`` high to the edge that samples ``cfg_ack`` high, whatever the voxel traffic, as long as no reset has been asserted
+since the previous acknowledge. Other core-side accesses take as long plus any wait for the pipeline to drain.
 
 Registers
 ---------

@@ -34,6 +34,7 @@ OP_MEASURE = 0x12
 OP_WAIT_ACCEPTS = 0x13
 OP_ALT_RESET = 0x14
 OP_WATCHDOG = 0x15
+OP_ACK_TIME = 0x16
 
 SKIP_IF_ABORTED = 1 << 23
 
@@ -504,8 +505,21 @@ def config():
     plan.block = new
     plan.op(OP_ALT_RESET)
     plan.go()
+
+    # Time CONTROL and STATUS accesses, each just after an accept, against a Q write that must drain
+    plan.note("ack timing")
+    timed = ((True, model.CONTROL, 0), (False, model.STATUS, None), (True, model.STATUS, 0x2),
+             (False, model.CONTROL, None))
+    for number, (write, address, value) in enumerate(timed):
+        plan.op(OP_WAIT_ACCEPTS, 0, first + 4 + 3 * number)
+        if write:
+            plan.op(OP_WRITE, address, value)
+        else:
+            plan.op(OP_READ, address, 0, 0x2 if address == model.STATUS else 0x1)
+        plan.op(OP_ACK_TIME)
     plan.op(OP_WAIT_ACCEPTS, 0, first + 20)
     plan.op(OP_WRITE, model.Q, PARAMETERS_Q1.q)
+    plan.op(OP_ACK_TIME)
     plan.drain()
     plan.read(model.Q)
     plan.end()

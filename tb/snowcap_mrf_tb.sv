@@ -27,6 +27,7 @@ module snowcap_mrf_tb;
     localparam logic [7:0] OP_WAIT_ACCEPTS = 8'h13;
     localparam logic [7:0] OP_ALT_RESET = 8'h14;
     localparam logic [7:0] OP_WATCHDOG = 8'h15;
+    localparam logic [7:0] OP_ACK_TIME = 8'h16;
 
     localparam int RESET_CORE = 1;
     localparam int RESET_CFG = 2;
@@ -42,6 +43,9 @@ module snowcap_mrf_tb;
     localparam int RESET_CYCLES = 48;
     localparam real CFG_PERIOD_NS = 10.0;
     localparam real CFG_PHASE_NS = 3.3;
+
+    // A CONTROL or STATUS access is acknowledged within this many clk_cfg cycles
+    localparam int CFG_ACK_BOUND = 6;
 
     // An index with its slices in and its slot free is accepted within this many cycles
     localparam int READY_BOUND = 8;
@@ -230,6 +234,15 @@ module snowcap_mrf_tb;
     logic [31:0] request_read_data;
     bit request_dropped;
     int request_waited;
+    bit request_timed;
+    bit acked_since_reset;
+    int ack_edges;
+    string ack_kind;
+    logic [7:0] ack_address;
+    int unsigned request_after_accept;
+    int unsigned ack_after_accept;
+    int timed_accesses;
+    int timed_worst;
     int mismatch_limit;
     int mismatches;
 
@@ -714,9 +727,24 @@ module snowcap_mrf_tb;
         request_done = 0;
         request_dropped = 0;
         request_waited = 0;
+        request_timed = 0;
+        acked_since_reset = 0;
+        ack_edges = 0;
+        ack_kind = "";
+        ack_address = '0;
+        request_after_accept = 0;
+        ack_after_accept = 0;
+        timed_accesses = 0;
+        timed_worst = 0;
     end
 
     always @(posedge clk_cfg) begin
+        // Time only requests that follow an acknowledge with no reset since
+        if (rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1) begin
+            acked_since_reset = 0;
+            request_timed = 0;
+        end
+
         if (rst_cfg_n !== 1'b1) begin
             // The requester is reset with the port, so an open request is dropped
             if (request_active) begin
@@ -733,6 +761,21 @@ module snowcap_mrf_tb;
                 request_active = 0;
                 request_done = 1;
                 last_ack_cycle = core_cycle;
+
+                // Count from the first edge that sampled cfg_req high
+                ack_edges = request_waited - 1;
+                ack_kind = request_write ? "write" : "read";
+                ack_address = request_address;
+                ack_after_accept = request_after_accept;
+                if (request_timed && request_address <= 8'h01) begin
+                    timed_accesses++;
+                    if (ack_edges > timed_worst)
+                        timed_worst = ack_edges;
+                    if (ack_edges > CFG_ACK_BOUND)
+                        fail($sformatf("cfg_ack for a %s of %h came %0d clk_cfg cycles after the request, bound %0d",
+                                       ack_kind, request_address, ack_edges, CFG_ACK_BOUND));
+                end
+                acked_since_reset = 1;
             end else if (request_waited > 20000) begin
                 fail($sformatf("no cfg_ack for address %h in 20000 cycles", request_address));
             end
@@ -741,6 +784,8 @@ module snowcap_mrf_tb;
             request_active = 1;
             request_waited = 0;
             request_dropped = 0;
+            request_timed = acked_since_reset;
+            request_after_accept = core_cycle - last_accept_cycle;
             cfg_req <= 1'b1;
             cfg_write <= request_write;
             cfg_addr <= request_address;
@@ -840,6 +885,8 @@ module snowcap_mrf_tb;
                 break;
             case (op)
                 OP_WATCHDOG: watchdog_ns = real'(b) * 1000.0;
+                OP_ACK_TIME: $display("progress: %s of %h raised %0d cycles after an accept, acknowledged %0d clk_cfg cycles later",
+                                      ack_kind, ack_address, ack_after_accept, ack_edges);
                 OP_PRINT: begin
                     text = word[119:0];
                     $display("progress: %s at cycle %0d", text, core_cycle);
@@ -941,6 +988,9 @@ module snowcap_mrf_tb;
         wait_core_cycles(LATENCY + 20);
         $display("run %s: %0d results checked, latency %0d cycles, %0d resets, worst extra wait for vi_ready %0d",
                  test_name, results_checked, latency_seen, resets_done, ready_worst);
+        if (timed_accesses != 0)
+            $display("run %s: %0d CONTROL and STATUS accesses timed, slowest acknowledged after %0d clk_cfg cycles",
+                 test_name, timed_accesses, timed_worst);
         if (outcome_counts[0] + outcome_counts[1] + outcome_counts[2] + outcome_counts[3] != 0)
             $display("run %s: requests acknowledged before, during and after the reset %0d %0d %0d, dropped %0d",
                      test_name, outcome_counts[0], outcome_counts[1], outcome_counts[2], outcome_counts[3]);
