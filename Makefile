@@ -63,6 +63,7 @@ vectors-check: vectors
 	git diff --exit-code --stat -- rtl/snowcap_lane_rom_pkg.sv tests/cases
 
 lane-test:
+	mkdir -p build/lane
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module snowcap_lane_tb -Mdir build/lane/verilator $(LANE_SOURCES)
 	$(LANE_BENCH)
 
