@@ -17,20 +17,20 @@ sign-off run are not done yet, and setup timing after global placement still mis
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass | `make bench`, commit of this table |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
-| Latency at most 43 + interval (69 at one lane), constant | 58 cycles, constant on every voxel | bench, every run |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,841 cells at `LANES = 1` (97,911 at 2) | `abc1`, `base` ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | TRIAL1_WNS after global placement | `trial1` |
+| Function bit-exact with the reference model | 10 of 10 bench runs pass | `make bench` at `e1e6ab7` |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` at `e1e6ab7` |
+| Latency at most 43 + interval (69 at one lane), constant | 58 cycles, constant on every voxel | every bench run at `e1e6ab7` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,841 cells at `LANES = 1` (97,911 at 2) | `abc1` at `163f53d`, `base` before it ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | WNS -104.8 ps, TNS -6.58 ns after global placement (misses) | `trial1` at `e1e6ab7` |
 | Hold at SS and FF | not measured (no clock tree yet) | |
-| Stage balance: every lane stage within 178 ps of zero slack | TRIAL1_BALANCE | `trial1` |
-| SLVT at most 25% of cells | TRIAL1_SLVT after global placement | `trial1` |
-| Starting utilization 56%, outline 3:2 | TRIAL1_UTIL | `trial1` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | constrained in `constraints/func.sdc`; timed after global placement only | `trial1` |
+| Stage balance: every lane stage within 178 ps of zero slack | 11 of 19 stages in the window; 8 miss by 2 to 105 ps | `trial1` at `e1e6ab7` |
+| SLVT at most 25% of cells | 20.6% after global placement | `trial1` at `e1e6ab7` |
+| Starting utilization 56%, outline 3:2 | 56.17% at the floorplan; core 177.12 x 116.64 um (1.52:1) | `trial1` at `e1e6ab7` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | constrained in `constraints/func.sdc`; timed after global placement only | `trial1` at `e1e6ab7` |
 | Signals on M1 to M7, power on M8 and M9 | set in the flow; not routed yet | |
 | Static IR drop at most 3% (grid designed for 2%) | not measured | |
-| Coverage 90% of lines and branches | pass | `make mutants` |
-| Mutants: 26 of 30, and 14 of 20 in control | pass, with survivors listed in doc/verification.rst | `make mutants` |
+| Coverage 90% of lines and branches | pass | `make mutants` at `e1e6ab7` |
+| Mutants: 26 of 30, and 14 of 20 in control | 28 of 30 and 19 of 20, survivors listed in doc/verification.rst | `make mutants` at `e1e6ab7` |
 | DRC, LVS, GDS, LEF, Liberty, netlist, SPEF | not built yet | |
 
 Every open item stands in `signoff/pending`.
