@@ -48,6 +48,23 @@ Scan
 ----
 
 Nine chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by
-``clk_cfg``. Scan flops have only an inverted output, so a chain inverts the data that it shifts an odd number of times.
-The chain lengths and inversion are listed in the scan report of the release. Shift at 10 ns on both clocks with
-``scan_en`` high.
+``clk_cfg``. Shift at 10 ns on both clocks with ``scan_en`` high. Each scan flop drives the next one from its inverted
+output, so a chain with an odd number of flops delivers its data inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each (run ``trial1``)
+     - Clock
+   * - 0 to 6
+     - 581
+     - ``clk_core``
+   * - 7
+     - 575
+     - ``clk_core``
+   * - 8
+     - 233
+     - ``clk_cfg``
+
+The lengths follow the placement and are given again with each release.
