@@ -257,7 +257,7 @@ The lane is a fixed pipeline with no stalls. ``snowcap_lane_pkg`` gives its timi
      - Value
      - Meaning
    * - ``LANE_STAGES``
-     - 19
+     - 20
      - Cycles from ``in_valid`` to ``out_valid`` for the same difference
    * - ``LANE_WEIGHT_DELAY``
      - 12
@@ -268,7 +268,7 @@ hold undefined values in cycles without ``out_valid``. Only the valid, first and
 reset. Each stage group has its own clock gate, enabled by the valid bits of the stages that it loads.
 
 The stages are cut by logic delay, so most of them hold one multiplier. A multiplier that does not fit one stage is split
-into two partial products, which the next stage adds.
+into two or three partial products, which the next stage adds.
 
 .. list-table::
    :header-rows: 1
@@ -280,39 +280,41 @@ into two partial products, which the next stage adds.
    * - 2
      - log2 segment read and c2 product
    * - 3
-     - log2 quadratic in one sum
+     - log2 c1 product
    * - 4
-     - Rounding and log2(u)
+     - log2 quadratic in one sum
    * - 5
-     - Two partial products of (2 - q) log2(u)
+     - Rounding and log2(u)
    * - 6
-     - Sum into y and exp2 segment read
+     - Two partial products of (2 - q) log2(u)
    * - 7
-     - exp2 c2 product
+     - Sum into y and exp2 segment read
    * - 8
-     - exp2 quadratic as two partial sums
+     - exp2 c2 product
    * - 9
-     - Sum and rounding of G
+     - exp2 quadratic as five partial sums
    * - 10
-     - One plus g and reciprocal segment read
+     - Sum and rounding of G. Exponent and alignment of one plus g.
    * - 11
-     - Reciprocal c2 product
+     - One plus g and reciprocal segment read
    * - 12
-     - Reciprocal quadratic as two partial sums
+     - Reciprocal c2 product
    * - 13
-     - Sum and rounding of R, fixed-point r. The weight enters: partial products of w s and of X^2.
+     - Reciprocal quadratic as five partial sums. The weight enters: three partial products of w s and two of X^2.
    * - 14
-     - Partial products of a F. Sums of w s and X^2, leading zeros of w s.
+     - Sum and rounding of R. Sums of w s and X^2.
    * - 15
-     - I. Normalize shift of w s.
+     - Fixed-point r and partial products of a F. Leading zeros and normalize shift of w s.
    * - 16
-     - Partial products of R I. Partial products of B and E.
+     - I. Three partial products each of B and E.
    * - 17
-     - Sum into H. Sums of B and E.
+     - Partial products of R I. Sums of B and E.
    * - 18
-     - Partial products of the three terms and their shifts
+     - Sum into H
    * - 19
-     - Sums, shifts and sign of the influence
+     - Three partial products of each term and the output shifts
+   * - 20
+     - Sums and shifts, with the influence negated inside its sum
 
 Verification
 ------------

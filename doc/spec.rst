@@ -99,15 +99,15 @@ index.
      - Select register, one neighbour a cycle for ``I = 26`` steps
    * - 12 to 37
      - Difference register, feeding the lane
-   * - 13 to 56
-     - Potential lane stages, cut by logic delay (``LANE_STAGES = 19``)
+   * - 13 to 57
+     - Potential lane stages, cut by logic delay (``LANE_STAGES = 20``)
    * - then 1
      - Adder tree register over the lanes
    * - then 1
      - Accumulate, which loads the result registers on the last step
 
 The lanes start on the first neighbours before the last ones are selected, so the latency is
-``L = 13 + I + LANE_STAGES``, the package constant ``LATENCY``: 58 cycles at one lane. The requirement is at most
+``L = 13 + I + LANE_STAGES``, the package constant ``LATENCY``: 59 cycles at one lane. The requirement is at most
 ``43 + I``, 69 cycles at one lane (56 at two), so the lane may grow to 30 stages. ``L`` is the same for every voxel because nothing
 after the accept can stall. The bench measures it on every result.
 

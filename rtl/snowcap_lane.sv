@@ -42,26 +42,27 @@ module snowcap_lane
     logic weight_clk;
     logic products_clk;
 
-    logic               sign_s4;
-    logic               zero_s4;
-    logic [3:0]         exponent_s4;
-    logic [15:0]        mantissa_s4;
-    logic signed [27:0] log2_u_s4;
-    logic               zero_s9;
-    logic signed [6:0]  y_integer_s9;
-    logic [20:0]        g_mantissa_s9;
-    logic [20:0]        recip_s13;
-    logic [20:0]        fixed_s13;
-    logic [5:0]         exponent_s13;
-    logic [20:0]        factor_s17;
-    logic [20:0]        recip_s17;
-    logic [5:0]         exponent_s17;
-    logic               sign_s17;
-    logic [3:0]         difference_exponent_s17;
-    logic [5:0]         leading_s17;
-    logic [23:0]        weight_s17;
-    logic [23:0]        square_s17;
-    logic [23:0]        linear_s17;
+    logic               sign_s5;
+    logic               zero_s5;
+    logic [3:0]         exponent_s5;
+    logic [15:0]        mantissa_s5;
+    logic signed [27:0] log2_u_s5;
+    logic               zero_s10;
+    logic signed [6:0]  g_exponent_s10;
+    logic [5:0]         g_shift_s10;
+    logic [20:0]        g_mantissa_s10;
+    logic [20:0]        unit_s10;
+    logic [20:0]        recip_s14;
+    logic [5:0]         exponent_s14;
+    logic [20:0]        factor_s18;
+    logic [20:0]        recip_s18;
+    logic [5:0]         exponent_s18;
+    logic               sign_s18;
+    logic [3:0]         difference_exponent_s18;
+    logic [5:0]         leading_s18;
+    logic [23:0]        weight_s18;
+    logic [23:0]        square_s18;
+    logic [23:0]        linear_s18;
 
     // Control pipeline
     always_ff @(posedge clk) begin
@@ -118,7 +119,7 @@ module snowcap_lane
     // Normalize and log2
     snowcap_clock_gate u_log2_gate (
         .clk       (clk),
-        .enable    (in_valid | (|valid[3:1])),
+        .enable    (in_valid | (|valid[4:1])),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (log2_clk)
@@ -128,36 +129,38 @@ module snowcap_lane
         .clk          (log2_clk),
         .diff         (in_diff),
         .param_tsigma (param_log_tsigma),
-        .sign_s4      (sign_s4),
-        .zero_s4      (zero_s4),
-        .exponent_s4  (exponent_s4),
-        .mantissa_s4  (mantissa_s4),
-        .log2_u_s4    (log2_u_s4)
+        .sign_s5      (sign_s5),
+        .zero_s5      (zero_s5),
+        .exponent_s5  (exponent_s5),
+        .mantissa_s5  (mantissa_s5),
+        .log2_u_s5    (log2_u_s5)
     );
 
     // Power of u
     snowcap_clock_gate u_exp2_gate (
         .clk       (clk),
-        .enable    (|valid[8:4]),
+        .enable    (|valid[9:5]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (exp2_clk)
     );
 
     snowcap_lane_exp2 u_exp2 (
-        .clk           (exp2_clk),
-        .zero_s4       (zero_s4),
-        .log2_u_s4     (log2_u_s4),
-        .param_power   (param_power),
-        .zero_s9       (zero_s9),
-        .y_integer_s9  (y_integer_s9),
-        .g_mantissa_s9 (g_mantissa_s9)
+        .clk            (exp2_clk),
+        .zero_s5        (zero_s5),
+        .log2_u_s5      (log2_u_s5),
+        .param_power    (param_power),
+        .zero_s10       (zero_s10),
+        .g_exponent_s10 (g_exponent_s10),
+        .g_shift_s10    (g_shift_s10),
+        .g_mantissa_s10 (g_mantissa_s10),
+        .unit_s10       (unit_s10)
     );
 
     // Reciprocal of one plus g
     snowcap_clock_gate u_recip_gate (
         .clk       (clk),
-        .enable    (|valid[12:9]),
+        .enable    (|valid[13:10]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (recip_clk)
@@ -165,19 +168,20 @@ module snowcap_lane
 
     snowcap_lane_recip u_recip (
         .clk             (recip_clk),
-        .zero_s9         (zero_s9),
-        .y_integer_s9    (y_integer_s9),
-        .g_mantissa_s9   (g_mantissa_s9),
+        .zero_s10        (zero_s10),
+        .g_exponent_s10  (g_exponent_s10),
+        .g_shift_s10     (g_shift_s10),
+        .g_mantissa_s10  (g_mantissa_s10),
+        .unit_s10        (unit_s10),
         .param_quadratic (param_quadratic),
-        .recip_s13       (recip_s13),
-        .fixed_s13       (fixed_s13),
-        .exponent_s13    (exponent_s13)
+        .recip_s14       (recip_s14),
+        .exponent_s14    (exponent_s14)
     );
 
     // Curvature factor
     snowcap_clock_gate u_curvature_gate (
         .clk       (clk),
-        .enable    (|valid[16:13]),
+        .enable    (|valid[17:14]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (curvature_clk)
@@ -185,19 +189,18 @@ module snowcap_lane
 
     snowcap_lane_curvature u_curvature (
         .clk          (curvature_clk),
-        .recip_s13    (recip_s13),
-        .fixed_s13    (fixed_s13),
-        .exponent_s13 (exponent_s13),
+        .recip_s14    (recip_s14),
+        .exponent_s14 (exponent_s14),
         .param_power  (param_power),
-        .factor_s17   (factor_s17),
-        .recip_s17    (recip_s17),
-        .exponent_s17 (exponent_s17)
+        .factor_s18   (factor_s18),
+        .recip_s18    (recip_s18),
+        .exponent_s18 (exponent_s18)
     );
 
     // Weight and difference factors
     snowcap_clock_gate u_weight_gate (
         .clk       (clk),
-        .enable    (|valid[16:4]),
+        .enable    (|valid[17:5]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (weight_clk)
@@ -205,23 +208,23 @@ module snowcap_lane
 
     snowcap_lane_weight u_weight (
         .clk          (weight_clk),
-        .sign_s4      (sign_s4),
-        .exponent_s4  (exponent_s4),
-        .mantissa_s4  (mantissa_s4),
+        .sign_s5      (sign_s5),
+        .exponent_s5  (exponent_s5),
+        .mantissa_s5  (mantissa_s5),
         .weight       (weight),
         .param_scale  (param_factor),
-        .sign_s17     (sign_s17),
-        .exponent_s17 (difference_exponent_s17),
-        .leading_s17  (leading_s17),
-        .weight_s17   (weight_s17),
-        .square_s17   (square_s17),
-        .linear_s17   (linear_s17)
+        .sign_s18     (sign_s18),
+        .exponent_s18 (difference_exponent_s18),
+        .leading_s18  (leading_s18),
+        .weight_s18   (weight_s18),
+        .square_s18   (square_s18),
+        .linear_s18   (linear_s18)
     );
 
     // Output products
     snowcap_clock_gate u_products_gate (
         .clk       (clk),
-        .enable    (|valid[18:17]),
+        .enable    (|valid[19:18]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (products_clk)
@@ -229,18 +232,18 @@ module snowcap_lane
 
     snowcap_lane_products u_products (
         .clk                     (products_clk),
-        .factor_s17              (factor_s17),
-        .recip_s17               (recip_s17),
-        .exponent_s17            (exponent_s17),
-        .sign_s17                (sign_s17),
-        .difference_exponent_s17 (difference_exponent_s17),
-        .leading_s17             (leading_s17),
-        .weight_s17              (weight_s17),
-        .square_s17              (square_s17),
-        .linear_s17              (linear_s17),
-        .potential_s19           (out_potential),
-        .influence_s19           (out_influence),
-        .curvature_s19           (out_curvature)
+        .factor_s18              (factor_s18),
+        .recip_s18               (recip_s18),
+        .exponent_s18            (exponent_s18),
+        .sign_s18                (sign_s18),
+        .difference_exponent_s18 (difference_exponent_s18),
+        .leading_s18             (leading_s18),
+        .weight_s18              (weight_s18),
+        .square_s18              (square_s18),
+        .linear_s18              (linear_s18),
+        .potential_s20           (out_potential),
+        .influence_s20           (out_influence),
+        .curvature_s20           (out_curvature)
     );
 
 endmodule

@@ -6,11 +6,11 @@ module snowcap_lane_log2
     input  logic               clk,
     input  logic signed [16:0] diff,
     input  logic signed [25:0] param_tsigma,
-    output logic               sign_s4,
-    output logic               zero_s4,
-    output logic [3:0]         exponent_s4,
-    output logic [15:0]        mantissa_s4,
-    output logic signed [27:0] log2_u_s4
+    output logic               sign_s5,
+    output logic               zero_s5,
+    output logic [3:0]         exponent_s5,
+    output logic [15:0]        mantissa_s5,
+    output logic signed [27:0] log2_u_s5
 );
 
     logic [16:0]        absolute;
@@ -34,15 +34,25 @@ module snowcap_lane_log2
     logic signed [21:0] c1_s2;
     logic signed [24:0] c2_offset_s2;
 
-    logic signed [15:0] c2_term;
     logic signed [9:0]  offset;
-    logic signed [36:0] accumulated;
 
     logic               sign_s3;
     logic               zero_s3;
     logic [3:0]         exponent_s3;
     logic [15:0]        mantissa_s3;
-    logic [27:0]        total_s3;
+    logic signed [26:0] c0_s3;
+    logic [29:0]        c1_offset_s3;
+    logic signed [24:0] c2_offset_s3;
+
+    logic signed [15:0] c2_term;
+    logic signed [9:0]  offset_s3;
+    logic signed [36:0] accumulated;
+
+    logic               sign_s4;
+    logic               zero_s4;
+    logic [3:0]         exponent_s4;
+    logic [15:0]        mantissa_s4;
+    logic [27:0]        total_s4;
 
     logic               round_up;
 
@@ -79,28 +89,42 @@ module snowcap_lane_log2
         c2_offset_s2 <= c2 * signed'({1'b0, mantissa_s1[8:0]});
     end
 
-    // Sum c0 and the offset times c1 + c2 term in one tree
-    assign c2_term = 16'(c2_offset_s2 >>> 9);
+    // Form the c1 product while the c2 product settles
+    // Every log2 c1 is positive and below 2^21, so the product is kept unsigned in 30 bits.
     assign offset = signed'({1'b0, mantissa_s2[8:0]});
-    assign accumulated = (37'(c0_s2) <<< 9) + c1_s2 * offset + c2_term * offset;
 
     always_ff @(posedge clk) begin
         sign_s3 <= sign_s2;
         zero_s3 <= zero_s2;
         exponent_s3 <= exponent_s2;
         mantissa_s3 <= mantissa_s2;
-        total_s3 <= accumulated[36:9];
+        c0_s3 <= c0_s2;
+        c1_offset_s3 <= c1_s2 * offset;
+        c2_offset_s3 <= c2_offset_s2;
     end
 
-    // Round half to even and subtract log2(T sigma)
-    assign round_up = total_s3[5] & ((|total_s3[4:0]) | total_s3[6]);
+    // Sum c0, the c1 product and the c2 term times the offset in one tree
+    assign c2_term = 16'(c2_offset_s3 >>> 9);
+    assign offset_s3 = signed'({1'b0, mantissa_s3[8:0]});
+    assign accumulated = (37'(c0_s3) <<< 9) + signed'(37'(c1_offset_s3)) + c2_term * offset_s3;
 
     always_ff @(posedge clk) begin
         sign_s4 <= sign_s3;
         zero_s4 <= zero_s3;
         exponent_s4 <= exponent_s3;
         mantissa_s4 <= mantissa_s3;
-        log2_u_s4 <= signed'({4'b0, exponent_s3, total_s3[25:6]}) + signed'({27'd0, round_up}) - param_tsigma;
+        total_s4 <= accumulated[36:9];
+    end
+
+    // Round half to even and subtract log2(T sigma)
+    assign round_up = total_s4[5] & ((|total_s4[4:0]) | total_s4[6]);
+
+    always_ff @(posedge clk) begin
+        sign_s5 <= sign_s4;
+        zero_s5 <= zero_s4;
+        exponent_s5 <= exponent_s4;
+        mantissa_s5 <= mantissa_s4;
+        log2_u_s5 <= signed'({4'b0, exponent_s4, total_s4[25:6]}) + signed'({27'd0, round_up}) - param_tsigma;
     end
 
 endmodule

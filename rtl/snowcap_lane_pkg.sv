@@ -3,7 +3,7 @@
 package snowcap_lane_pkg;
 
     // Latency and weight timing
-    localparam int LANE_STAGES = 19;
+    localparam int LANE_STAGES = 20;
     localparam int LANE_WEIGHT_DELAY = 12;
 
     // Port widths
