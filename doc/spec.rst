@@ -240,13 +240,13 @@ five macros.
    * - Weight SRAM ``fakeram7_128x64``
      - 16.72 x 21.6 um, one: 361 um2
    * - Standard cells at synthesis with scan flops
-     - 8,356 um2 (run ``abc1``; the outline is recomputed from each synthesis until RTL freeze)
+     - 8,055 um2 (run ``trial2``; the outline is recomputed from each synthesis until RTL freeze)
    * - Core area at 56%
-     - (8,356 + 3,170) / 0.56 = 20,580 um2
+     - (8,055 + 3,170) / 0.56 = 20,044 um2
    * - Core width and height at 3:2
-     - 177.1 x 116.6 um, on the placement grid
+     - 174.69 x 115.02 um, on the placement grid
 
-Two slice SRAM rows of 42 um plus a mid band of 32.6 um fill the core height, so the slice buffers stand as a 2 x 2 block
+Two slice SRAM rows of 42 um plus a mid band of 31.0 um fill the core height, so the slice buffers stand as a 2 x 2 block
 on the west side.
 
 .. list-table::

@@ -48,6 +48,26 @@ Area is the standard-cell area over the core after global placement.
      - not routed
      - 67,841 (69,264 placed)
      - 177.1 x 116.6 um core, 56.8%
+   * - ``trial1`` (stock tree)
+     - ``e1e6ab7``
+     - global route
+     - -152.9
+     - -3.6
+     - -0.6
+     - none
+     - not routed
+     - 78,466 instances
+     - 60.2%
+   * - ``trial2``
+     - ``3cc9e2d``, lane of 20 stages
+     - global placement
+     - -39.6
+     - -0.96
+     - -11.4
+     - 6 tiles (0.01%)
+     - not routed
+     - 63,926 (63,736 placed)
+     - 174.7 x 115.0 um core, 56.2%
 
 Records:
 
@@ -56,3 +76,5 @@ Records:
    trial_synthesis
    delay_mapping
    trial1
+   trial1_route
+   trial2

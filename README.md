@@ -5,9 +5,9 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Placed layout](runs/trial1_placed.png)
+![Placed layout](runs/trial2_placed.png)
 
-The picture shows the placed design of run `trial1`: slice SRAMs on the west, the weight SRAM on the east, the lane in
+The picture shows the placed design of run `trial2`: slice SRAMs on the west, the weight SRAM on the east, the lane in
 green, the window and slice logic in orange and the configuration unit in purple.
 
 **Status: not signed off.** The design is placed at 889 ps with the full-size RTL. Clock tree, routing, GDS and the whole
@@ -17,16 +17,16 @@ sign-off run are not done yet, and setup timing after global placement still mis
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass | `make bench` at `e1e6ab7` |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` at `e1e6ab7` |
-| Latency at most 43 + interval (69 at one lane), constant | 58 cycles, constant on every voxel | every bench run at `e1e6ab7` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,841 cells at `LANES = 1` (97,911 at 2) | `abc1` at `163f53d`, `base` before it ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | WNS -104.8 ps, TNS -6.58 ns after global placement (misses) | `trial1` at `e1e6ab7` |
-| Hold at SS and FF | not measured (no clock tree yet) | |
-| Stage balance: every lane stage within 178 ps of zero slack | 11 of 19 stages in the window; 8 miss by 2 to 105 ps | `trial1` at `e1e6ab7` |
-| SLVT at most 25% of cells | 20.6% after global placement | `trial1` at `e1e6ab7` |
-| Starting utilization 56%, outline 3:2 | 56.17% at the floorplan; core 177.12 x 116.64 um (1.52:1) | `trial1` at `e1e6ab7` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | constrained in `constraints/func.sdc`; timed after global placement only | `trial1` at `e1e6ab7` |
+| Function bit-exact with the reference model | 10 of 10 bench runs pass | `make bench` at `3cc9e2d` |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` at `3cc9e2d` |
+| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run at `3cc9e2d` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,926 cells at `LANES = 1` (97,911 at 2) | `trial2` at `3cc9e2d`, `base` before `163f53d` ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | WNS -39.6 ps, TNS -0.96 ns after global placement (within 5% of the period; misses) | `trial2` at `3cc9e2d` |
+| Hold at SS and FF | -0.6 ps after a stock clock tree and global route (not the project's tree yet) | `trial1` stock tree at `e1e6ab7` |
+| Stage balance: every lane stage within 178 ps of zero slack | 17 of 20 stages in the window; 3 miss by 11 to 21 ps | `trial2` at `3cc9e2d` |
+| SLVT at most 25% of cells | 20.4% after global placement | `trial2` at `3cc9e2d` |
+| Starting utilization 56%, outline 3:2 | 56.23% at the floorplan; core 174.69 x 115.02 um (1.52:1) | `trial2` at `3cc9e2d` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | constrained in `constraints/func.sdc`; timed after global placement only | `trial2` at `3cc9e2d` |
 | Signals on M1 to M7, power on M8 and M9 | set in the flow; not routed yet | |
 | Static IR drop at most 3% (grid designed for 2%) | not measured | |
 | Coverage 90% of lines and branches | pass | `make mutants` at `e1e6ab7` |
