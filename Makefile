@@ -36,6 +36,36 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
+.PHONY: cts route final scan-flush stage-balance-final signoff
+
+cts: place
+	$(ORFS) place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	scripts/utilization $(RESULTS)/6_final.odb
+	scripts/slvt_share $(RESULTS)/6_final.odb
+	scripts/check_floorplan $(RESULTS)/6_final.odb
+	scripts/layout_picture $(RESULTS)/6_final.odb build/pictures/$(FLOW_VARIANT)_final.png
+
+scan-flush:
+	scripts/scan_flush --netlist $(RESULTS)/6_final.v --manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt \
+		--out build/scan_flush/$(FLOW_VARIANT)
+
+stage-balance-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \
+		BALANCE_ODB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(RESULTS)/6_final.spef
+
+# Build to GDS, run the project's own checks, then every sign-off check in both modes
+signoff: final
+	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT)
+	$(SIGNOFF) -j $(NUM_CORES) --out build/signoff/full
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 

@@ -48,3 +48,21 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Parasitics in every stage, with clock wires on M5 and resistance on M8 and M9
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Clock tree
+# The SRAM clock pins leave the clock net for the tree builder and join the register tree after it. Timing repair
+# then runs in post_cts.tcl, once the constraints are read again with the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -118,8 +118,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 lappend chains [order_chain [dict get $domains clk_cfg]]
 
-# Stitch each chain from scan_in to scan_out
+# Stitch each chain from scan_in to scan_out, and list every chain in order for the shift test
 set chain 0
+set manifest [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 foreach flops $chains {
     set flops [lmap flop $flops {lindex $flop 0}]
     if {![llength $flops]} {
@@ -177,8 +178,14 @@ foreach flops $chains {
 
     set domain [expr {$chain == 8 ? "clk_cfg" : "clk_core"}]
     puts "Scan chain $chain: [llength $flops] flops on $domain, ending on [[lindex $flops end] getName]"
+    set position 0
+    foreach flop $flops {
+        puts $manifest "$chain $domain $position [$flop getName]"
+        incr position
+    }
     incr chain
 }
+close $manifest
 
 # Connect the supplies of the buffers that placement added
 global_connect

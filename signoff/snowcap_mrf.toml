@@ -39,3 +39,19 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each raw reset enters its domain through a reset synchronizer, and rst_core_n also through a synchronizer in clk_cfg for CFG_STATUS"
+
+# Configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_port.request", "u_config_core.acknowledge"]
+reason = "four-phase request and acknowledge, each a level held until the other side answers, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_port.request_write", "u_config_port.request_weight", "u_config_port.request_address", "u_config_port.request_data"]
+reason = "held in clk_cfg from launch until the acknowledge returns, and taken in clk_core only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.read_data"]
+reason = "held in clk_core from execution until the request falls, and taken in clk_cfg only when the synchronized acknowledge is seen"

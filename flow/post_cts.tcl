@@ -1,0 +1,105 @@
+# After clock tree synthesis
+
+set block [ord::get_db_block]
+
+# Return the instance that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Follow a clock net up through buffers and inverters to its port; a clock gate on the way gives ""
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Collect the leaf buffers of each ungated register tree, with their locations
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_registers 1
+            break
+        }
+    }
+    if {!$clocks_registers} {
+        continue
+    }
+    set root [ungated_root $net]
+    if {$root eq ""} {
+        continue
+    }
+    set location [$inst getLocation]
+    dict lappend leaves $root [list $net {*}$location]
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
+foreach entry $::sram_clock_pins {
+    lassign $entry name clock
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $leaves $clock]} {
+        utl::error FLW 910 "No register tree leaf found on $clock for $name."
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $clock] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "Connected %s/clk to %s, %.1f um from its driver" $name [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Read the constraints again, now with propagated clocks and port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the result
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
