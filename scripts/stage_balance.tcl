@@ -32,6 +32,7 @@ puts "stage_balance: [file tail $database], $source, window $window_ps ps"
 set worst [dict create]
 set registers 0
 set tied 0
+set parameters 0
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
     if {![regexp {^g_lane\[(\d+)\]\.u_lane/(.*)$} $name -> lane local]} {
@@ -39,7 +40,20 @@ foreach cell [all_registers -cells] {
     }
     if {[regexp {_s(\d+)(\[\d+\])*(\$\S*)?$} $local -> stage]} {
     } elseif {[regexp {^(valid|first|last)\[(\d+)\]} $local -> kind stage]} {
+    } elseif {[regexp {^u_log2\.c[012]\[\d+\]} $local]} {
+        # Synthesis merges the segment address register into the coefficient ROM's read port and names the
+        # register after the ROM's output, so these close stage 1 in place of mantissa_s1[14:9].
+        set stage 1
+    } elseif {[regexp {^u_weight\.difference_delay\[(\d+)\]} $local -> index]} {
+        # The delay line starts from the stage 5 registers and ends as difference_s12
+        set stage [expr {6 + $index}]
+    } elseif {[regexp {^param_} $local]} {
+        # The lane's parameter copies change only while the pipeline is drained, so they close no stage
+        incr parameters
+        continue
     } else {
+        puts "stage_balance: FAIL, $name belongs to no stage"
+        incr failures
         continue
     }
     set data_pins [get_pins -quiet -of_objects $cell -filter "direction == input"]
@@ -94,7 +108,7 @@ foreach key [lsort -command {apply {{a b} {
     puts [format "%-5s %-6s %10.1f  %-6s %s" {*}$key $slack_ps $result $name]
 }
 
-puts "stage_balance: $tied registers have a tied data input"
+puts "stage_balance: $tied registers have a tied data input, $parameters parameter registers are not judged"
 if {$failures} {
     puts "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
     exit 1
