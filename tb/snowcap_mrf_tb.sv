@@ -149,6 +149,8 @@ module snowcap_mrf_tb;
     int reset_count;
     bit reset_busy;
     bit core_quiet;
+    bit core_known;
+    int unsigned core_reset_edges;
     int unsigned reset_assert_cycle;
     int unsigned reset_release_cycle;
     int resets_done;
@@ -351,6 +353,8 @@ module snowcap_mrf_tb;
         reset_kind = 0;
         reset_count = 0;
         reset_busy = 0;
+        core_known = 0;
+        core_reset_edges = 0;
         core_quiet = 1;
         reset_assert_cycle = 0;
         reset_release_cycle = 0;
@@ -494,8 +498,14 @@ module snowcap_mrf_tb;
             end
         end
 
+        // Judge the outputs only once the power-up reset has acted, since every flop starts unknown
+        if (rst_core_n !== 1'b1)
+            core_reset_edges++;
+        if (core_reset_edges >= 5)
+            core_known = 1;
+
         // Check each result against its accepted index
-        if (res_valid === 1'b1) begin
+        if (core_known && res_valid === 1'b1) begin
             if (flight_read == flight_write)
                 fail("res_valid with no index in flight");
             number = flight_entry[flight_read % FLIGHT_SLOTS];
