@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final scan-flush stage-balance-final signoff
+.PHONY: cts route final views scan-flush stage-balance-final signoff
 
 cts: place
 	$(ORFS) place
@@ -60,6 +60,16 @@ scan-flush:
 stage-balance-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \
 		BALANCE_ODB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(RESULTS)/6_final.spef
+
+# Liberty views at SS and FF, each in a session of its own, and the abstract LEF
+VIEWS = build/views/$(FLOW_VARIANT)
+
+views: final
+	for corner in slow fast; do \
+		$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 
 # Build to GDS, run the project's own checks, then every sign-off check in both modes
 signoff: final

@@ -23,7 +23,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, because the model would count it into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival
