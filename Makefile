@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final views scan-flush stage-balance-final signoff
+.PHONY: cts route final views scan-flush scan-flush-faults stage-balance-final signoff
 
 cts: place
 	$(ORFS) place
@@ -56,6 +56,11 @@ final: route
 scan-flush:
 	scripts/scan_flush --netlist $(RESULTS)/6_final.v --manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt \
 		--out build/scan_flush/$(FLOW_VARIANT)
+
+# Show the shift test failing on broken chains, swapped manifest lines and missing inputs
+scan-flush-faults:
+	tests/scan/scan_flush_faults --netlist $(RESULTS)/6_final.v \
+		--manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt --out build/scan_flush/$(FLOW_VARIANT)_faults
 
 stage-balance-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \

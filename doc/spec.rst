@@ -240,11 +240,35 @@ five macros.
    * - Weight SRAM ``fakeram7_128x64``
      - 16.72 x 21.6 um, one: 361 um2
    * - Standard cells at synthesis with scan flops
-     - 8,055 um2 (run ``trial2``; the outline is recomputed from each synthesis until RTL freeze)
+     - 8,055 um2
    * - Core area at 56%
      - (8,055 + 3,170) / 0.56 = 20,044 um2
    * - Core width and height at 3:2
      - 174.69 x 115.02 um, on the placement grid
+
+The RTL is frozen at commit ``d5c053c`` (``rtl/`` has not changed since ``3cc9e2d``), so the outline below holds from
+here on. A later RTL change needs a reason from a report, a review or a failing test. ``scripts/utilization`` gives these
+figures on ``2_floorplan.odb`` of run ``full1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width x height
+     - Area
+     - Aspect
+   * - Die
+     - 179.010 x 119.340 um
+     - 21,363.1 um2
+     - 1.500
+   * - Core
+     - 174.690 x 115.020 um
+     - 20,092.8 um2
+     - 1.519
+   * - Utilization at the floorplan
+     - cells 8,131.1 um2 and macros 3,170.1 um2
+     - 56.24% of the core
+     -
 
 Two slice SRAM rows of 42 um plus a mid band of 31.0 um fill the core height, so the slice buffers stand as a 2 x 2 block
 on the west side.
