@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final views scan-flush scan-flush-faults stage-balance-final signoff
+.PHONY: cts route final eco views scan-flush scan-flush-faults stage-balance-final signoff
 
 cts: place
 	$(ORFS) place
@@ -66,7 +66,21 @@ stage-balance-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \
 		BALANCE_ODB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(RESULTS)/6_final.spef
 
-# Liberty views at SS and FF, each in a session of its own, and the abstract LEF
+# Timing and electrical ECO on the routed database, written as a variant of its own
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(ECO_VARIANT)
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	scripts/utilization $(ECO_RESULTS)/6_final.odb
+	scripts/slvt_share $(ECO_RESULTS)/6_final.odb
+	scripts/check_floorplan $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
+	scripts/layout_picture $(ECO_RESULTS)/6_final.odb build/pictures/$(ECO_VARIANT).png
+
+# Liberty views at SS and FF, each in a session of its own, the abstract LEF, the GDS and the netlist
 VIEWS = build/views/$(FLOW_VARIANT)
 
 views: final

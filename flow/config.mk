@@ -66,3 +66,6 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fill.tcl

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run is the flow of ``make place`` at the commit named, on 6 or 8 threads. Slack is at SS with 5% derates and
-27 ps of setup uncertainty, on placement parasitics, from ``flow/place_checks.tcl``. Hold is the worst of both corners.
-Area is the standard-cell area over the core after global placement.
+Every run is the flow at the commit named, on 6 to 8 threads. Slack is at SS with 5% derates and 27 ps of setup
+uncertainty. Up to ``trial2`` it is on placement parasitics, from ``flow/place_checks.tcl``, and area is the
+standard-cell area over the core after global placement. For ``full1`` and later runs it is sign-off's, on extracted
+parasitics, with hold the worst of SS, TT and FF, and area is the utilization of the routed core.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,37 @@ Area is the standard-cell area over the core after global placement.
      - 63,926 (63,736 placed)
      - 174.7 x 115.0 um core, 56.2%
 
+   * - ``lanecut``
+     - ``af41690`` with 22 lane stages (not committed)
+     - global placement
+     - -58.0
+     - -1.78
+     - -10.2
+     - 1 tile
+     - not routed
+     - 68,223 (67,967 placed)
+     - 177.9 x 117.2 um core, 56.2%
+   * - ``full1``
+     - ``682ecae``, RTL frozen
+     - GDS, whole sign-off run
+     - +12.35
+     - 0
+     - +3.6
+     - none
+     - 0
+     - 63,921 (70,406 placed)
+     - 174.7 x 115.0 um core, 59.9%
+   * - ``full1_eco``
+     - ``full1`` with ``flow/eco.tcl``
+     - detailed routing, not finished
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 282 router violations after 3 iterations
+     - 70,406 plus 270 ECO cells
+     - not measured
+
 Records:
 
 .. toctree::
@@ -78,3 +110,6 @@ Records:
    trial1
    trial1_route
    trial2
+   lanecut
+   full1
+   full1_eco

@@ -1,0 +1,116 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the routed design and sign-off's parasitics at each corner
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Record each net's pins and their places, to find the nets that the repair touches
+set block [ord::get_db_block]
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+
+# Drop the placement blockages, which were only for the placer, so that fill closes every row's wells
+remove_fillers
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Buffer each scan output that the stitch left on a flop
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+for {set index 0} {$index < 9} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net [$port getNet]
+    set driver [net_driver $net]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && $loads == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: buffered scan_out\[$index\] with [$buffer getName]"
+}
+global_connect
+
+# Repair slew, setup and hold, then legalize the new and resized cells
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, and route them again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "ECO: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+
+# Repair antennas that the new wires break
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and connect the new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the result where the final report of this variant starts
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -5,44 +5,54 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Placed layout](runs/trial2_placed.png)
+![Routed layout](runs/full1_final.png)
 
-The picture shows the placed design of run `trial2`: slice SRAMs on the west, the weight SRAM on the east, the lane in
-green, the window and slice logic in orange and the configuration unit in purple.
+The picture shows the routed design of run `full1`: slice SRAMs on the west, the weight SRAM on the east, the lane in
+green, the window and slice logic in orange and the configuration unit in purple. The hatched strips are the placement
+blockages in front of the SRAM pins.
 
-**Status: not signed off.** The design is placed at 889 ps with the full-size RTL. Clock tree, routing, GDS and the whole
-sign-off run are not done yet, and setup timing after global placement still misses (see the table).
+**Status: not signed off.** The full-size design is routed to GDS at 889 ps, and the whole sign-off run passes every
+check except those listed in `signoff/pending` (see the table). The RTL is frozen at `d5c053c`, with the outline below.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass | `make bench` at `3cc9e2d` |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` at `3cc9e2d` |
-| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run at `3cc9e2d` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,926 cells at `LANES = 1` (97,911 at 2) | `trial2` at `3cc9e2d`, `base` before `163f53d` ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | WNS -39.6 ps, TNS -0.96 ns after global placement (within 5% of the period; misses) | `trial2` at `3cc9e2d` |
-| Hold at SS and FF | -0.6 ps after a stock clock tree and global route (not the project's tree yet) | `trial1` stock tree at `e1e6ab7` |
-| Stage balance: every lane stage within 178 ps of zero slack | 17 of 20 stages in the window; 3 miss by 11 to 21 ps | `trial2` at `3cc9e2d` |
-| SLVT at most 25% of cells | 20.4% after global placement | `trial2` at `3cc9e2d` |
-| Starting utilization 56%, outline 3:2 | 56.23% at the floorplan; core 174.69 x 115.02 um (1.52:1) | `trial2` at `3cc9e2d` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | constrained in `constraints/func.sdc`; timed after global placement only | `trial2` at `3cc9e2d` |
-| Signals on M1 to M7, power on M8 and M9 | set in the flow; not routed yet | |
-| Static IR drop at most 3% (grid designed for 2%) | not measured | |
-| Coverage 90% of lines and branches | pass | `make mutants` at `e1e6ab7` |
-| Mutants: 26 of 30, and 14 of 20 in control | 28 of 30 and 19 of 20, survivors listed in doc/verification.rst | `make mutants` at `e1e6ab7` |
-| DRC, LVS, GDS, LEF, Liberty, netlist, SPEF | not built yet | |
+| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off of `full1` at `85bf557` |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload`, sign-off of `full1` |
+| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run, sign-off of `full1` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,406 placed | `full1` ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +12.35 ps (TT +207 ps, FF +267 ps), TNS 0 | sign-off of `full1` |
+| Hold at SS, TT and FF | +3.6 ps at FF, +16.8 ps at SS | sign-off of `full1` |
+| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 33.8 to 93.6 ps | `make stage-balance-final` on `full1` |
+| SLVT at most 25% of cells | 21.3% | `scripts/slvt_share` on `full1` |
+| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um, core 174.690 x 115.020 um | `scripts/utilization` on `full1` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 25 ps, clock skew 51 ps | sign-off of `full1` |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 255,202 um; 0 router and 0 DRC violations | sign-off of `full1` |
+| Static IR drop at most 3% (grid designed for 2%) | 2.95% (estimate: typical SRAM views) at 60.2 mW | sign-off of `full1` |
+| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off of `full1` |
+| Mutants: 85% overall, 70% in control | 28 of 30 and 19 of 20, survivors listed in doc/verification.rst | sign-off of `full1` |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, all flushed and read back | `make scan-flush` on `full1` |
+| Electrical rules (slew 320 ps) | 16 pins over at FF, worst 362.5 ps; scan_out[5] to [8] have no port buffer | sign-off of `full1` |
+| LVS | wells: 77 n-well pieces reach no tap | sign-off of `full1` |
+| GDS, LEF, Liberty, netlist, SPEF | GDS and netlist built; LEF and Liberty by `make views` | `full1` |
 
-Every open item stands in `signoff/pending`.
+Every open item stands in `signoff/pending`. Figures from sign-off that involve the SRAMs (timing, power, IR drop) are
+estimates, because the SRAM views are typical only.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, coverage and mutants, and the four-state reset check |
-| `make ci` | `make test`, then synthesis, floorplan and global placement with their checks, and `signoff run --early` on the placed database (the CI command, about 45 minutes on 8 threads) |
+| `make ci` | `make test`, then synthesis, floorplan and global placement with their checks, and `signoff run --early` on the placed database (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
+| `make final` | Clock tree, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
+| `make eco` | The scripted ECO on the routed database (scan output buffers, fill under the placement blockages, slew and hold repair), as the flow variant `base_eco`; its first run had not finished routing ([record](runs/full1_eco.rst)) |
+| `make signoff` | Everything from a clean checkout to the GDS, the scan shift test, the stage balance on extracted parasitics, and `signoff run signoff/snowcap_mrf.toml` with every check (about 4 hours on 7 or 8 threads) |
+| `make views` | Liberty models at SS and FF, the abstract LEF, the GDS and the final netlist in `build/views/base` (tried on the global-route database only) |
+| `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 
 The test command is `make ci`, run by `.ci/run`.
 
