@@ -18,7 +18,14 @@ The script ran as planned up to detailed routing::
 The flow's slew check found 1 pin over the limit, where sign-off had found 16 at FF, so the slew repair will not
 clear the electrical check alone. The 264 hold buffers come from the 15 ps hold margin against 3.5 ps of slack.
 
-Detailed routing is slower than planned. Its first iteration swept every tile (25 minutes, 686 violations), and
-after the third 282 were left, where the full route of ``full1`` had 20. The run had not finished when this record
-was written, so ``full1_eco`` has no sign-off figures, and the toml's ``[files]`` still name ``full1``. The next ECO
-should keep the untouched wires and route only the changed nets, and add a slew margin to the repair.
+Detailed routing failed. Its first iteration swept every tile (25 minutes, 686 violations, where the full route of
+``full1`` had 976 at the same point), the next left 282, and the one after stopped on a pin that the router could
+not reach::
+
+    [ERROR DRT-1231] Pin u_weight_table/zero\[13\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 99 DRT-1231
+
+The flop's scan input sits on a net that the ECO did not touch, so the router lost the pin's access after the new
+cells moved its neighbours. ``full1_eco`` therefore has no database and no sign-off figures, and the toml's
+``[files]`` name ``full1``. The next round should also destroy the wires of the nets whose pins lose their access
+points, route again, and add a slew margin to the repair.

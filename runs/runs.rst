@@ -92,12 +92,12 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 174.7 x 115.0 um core, 59.9%
    * - ``full1_eco``
      - ``full1`` with ``flow/eco.tcl``
-     - detailed routing, not finished
+     - detailed routing, stopped by DRT-1231
      - not measured
      - not measured
      - not measured
      - none
-     - 282 router violations after 3 iterations
+     - 282 router violations before the stop
      - 70,406 plus 270 ECO cells
      - not measured
 
