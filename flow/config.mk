@@ -33,10 +33,11 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Floorplan
 # outline.tcl sizes the die from the synthesized netlist, floorplan.tcl places macros, blockages and pins, and the flops
-# become scan flops at the end of the step. With every macro fixed, the stock macro placer has nothing to do.
+# become scan flops at the end of the step, which then reads constraints/flow.sdc (scan_en free). With every macro
+# fixed, the stock macro placer has nothing to do.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -62,6 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# Repair slew to 80% of the limit: with the estimates of global routing, run full1 left 16 pins over 320 ps at
+# sign-off's FF corner (worst 362.5 ps) where the flow saw one.
+export SLEW_MARGIN = 20
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

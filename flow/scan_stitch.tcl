@@ -119,6 +119,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend chains [order_chain [dict get $domains clk_cfg]]
 
 # Stitch each chain from scan_in to scan_out, and list every chain in order for the shift test
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$port_buffer_master eq "NULL"} {
+    utl::error FLW 911 "No master BUFx2_ASAP7_75t_L for the scan output buffers."
+}
+set core [$block getCoreArea]
 set chain 0
 set manifest [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 foreach flops $chains {
@@ -170,9 +175,21 @@ foreach flops $chains {
         $input disconnect
         $input connect $net
     } else {
+        # No buffer at the port: add one beside it, so that the flop drives no port directly. Detailed placement
+        # legalizes it.
         set old $port_net
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_out_port_$chain"]
         $scan_out disconnect
-        $scan_out connect $net
+        $scan_out connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        set box [$scan_out getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "Scan chain $chain: added port buffer [$buffer getName]"
     }
     remove_unused_tie $old
 
