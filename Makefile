@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final eco views scan-flush scan-flush-faults stage-balance-final signoff
+.PHONY: cts route final eco views scan-flush scan-flush-faults stage-balance-final signoff signoff-eco
 
 cts: place
 	$(ORFS) place
@@ -53,26 +53,35 @@ final: route
 	scripts/check_floorplan $(RESULTS)/6_final.odb
 	scripts/layout_picture $(RESULTS)/6_final.odb build/pictures/$(FLOW_VARIANT)_final.png
 
+# The layout that the checks after routing read: the variant's own, or its ECO (LAYOUT=base_eco). The chain manifest
+# always comes from the variant's stitch.
+LAYOUT ?= $(FLOW_VARIANT)
+LAYOUT_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(LAYOUT)
+
 scan-flush:
-	scripts/scan_flush --netlist $(RESULTS)/6_final.v --manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt \
-		--out build/scan_flush/$(FLOW_VARIANT)
+	scripts/scan_flush --netlist $(LAYOUT_RESULTS)/6_final.v --manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt \
+		--out build/scan_flush/$(LAYOUT)
 
 # Show the shift test failing on broken chains, swapped manifest lines and missing inputs
 scan-flush-faults:
-	tests/scan/scan_flush_faults --netlist $(RESULTS)/6_final.v \
-		--manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt --out build/scan_flush/$(FLOW_VARIANT)_faults
+	tests/scan/scan_flush_faults --netlist $(LAYOUT_RESULTS)/6_final.v \
+		--manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt --out build/scan_flush/$(LAYOUT)_faults
 
 stage-balance-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \
-		BALANCE_ODB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(RESULTS)/6_final.spef
+		BALANCE_ODB=$(LAYOUT_RESULTS)/6_final.odb BALANCE_SPEF=$(LAYOUT_RESULTS)/6_final.spef
 
 # Timing and electrical ECO on the routed database, written as a variant of its own
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(ECO_VARIANT)
 
+# Hold is repaired to a smaller margin than in the flow: the ECO reads the extracted parasitics, and the 15 ps of the
+# flow added 264 hold buffers to run full1, whose sign-off hold was +3.6 ps.
+ECO_HOLD_MARGIN = 8
+
 eco: final
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF=$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	scripts/utilization $(ECO_RESULTS)/6_final.odb
@@ -92,8 +101,13 @@ views: final
 
 # Build to GDS, run the project's own checks, then every sign-off check in both modes
 signoff: final
-	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT)
-	$(SIGNOFF) -j $(NUM_CORES) --out build/signoff/full
+	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(FLOW_VARIANT)
+	$(SIGNOFF) -D layout=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/full
+
+# The same on the ECO of the routed database
+signoff-eco: eco
+	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
+	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/full
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -30,6 +30,10 @@ foreach net [$block getNets] {
         dict set before [$net getName] [net_signature $net]
     }
 }
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+}
 
 # Drop the placement blockages, which were only for the placer, so that fill closes every row's wells
 remove_fillers
@@ -76,8 +80,30 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
+        && [dict get $placed_before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+        incr moved
+    }
+}
+puts "ECO: [llength $locked] cells locked, $moved cells new, resized or moved"
 
 # Drop the wires of every net whose pins changed or moved, and route them again
 set touched 0
@@ -94,8 +120,24 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-puts "ECO: $touched nets to route again"
+puts "ECO: $touched nets touched"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Routing only the touched nets stopped with DRT-1231 (a pin of an untouched net without an access point) after the
+# router had swept the whole block twice (run full1_eco). Drop every signal wire and route again along the global
+# routing guides, which the router sweeps in about the same time.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: wires of $destroyed nets dropped, to route again along the guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 
 # Repair antennas that the new wires break
