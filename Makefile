@@ -89,15 +89,16 @@ eco: final
 	scripts/check_floorplan $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
 	scripts/layout_picture $(ECO_RESULTS)/6_final.odb build/pictures/$(ECO_VARIANT).png
 
-# Liberty views at SS and FF, each in a session of its own, the abstract LEF, the GDS and the netlist
-VIEWS = build/views/$(FLOW_VARIANT)
+# Liberty views at SS and FF, each in a session of its own, the abstract LEF, the GDS and the netlist, of the layout
+# that LAYOUT names
+VIEWS = build/views/$(LAYOUT)
 
 views: final
 	for corner in slow fast; do \
 		$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+			VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef VIEW_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS)/
 
 # Build to GDS, run the project's own checks, then every sign-off check in both modes
 signoff: final
