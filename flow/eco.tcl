@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
 
+# Every netlist edit from here on is tracked by the incremental global router
+global_route -start_incremental
+
 # Drop the placement blockages, which were only for the placer, so that fill closes every row's wells
 remove_fillers
 foreach blockage [$block getBlockages] {
@@ -60,12 +63,17 @@ for {set index 0} {$index < 9} {incr index} {
     if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && $loads == 0} {
         continue
     }
+    # The port keeps its net, which may carry the port's name: the netlist writer merges a net of that name with the
+    # port, so the flop and the other loads move to a new net, and the buffer alone drives the port's net. Moving the
+    # port instead gave a loop and two drivers on scan_out[3] and [4] in the netlist of run full1_eco2.
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-    $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set inner [odb::dbNet_create $block "scan_out_inner_$index"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     set box [$port getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
     set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
@@ -73,10 +81,89 @@ for {set index 0} {$index < 9} {incr index} {
     $buffer setPlacementStatus PLACED
     puts "ECO: buffered scan_out\[$index\] with [$buffer getName]"
 }
+# Split each net whose loads see slew above the limit less the margin, at either corner, with the extracted parasitics.
+# repair_design judges slew by its own wire estimates, and saw 1 of the 16 pins that sign-off put over 320 ps in run
+# full1: a 40-load net of 75 fF whose far pins slewed 362 ps at FF. Each 15 um cluster of loads away from the driver
+# gets a buffer of its own at its centre.
+proc slew_violators {limit_ps} {
+    set pins [dict create]
+    set_max_transition $limit_ps [current_design]
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -corner $corner
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                dict set pins $name 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+proc split_slew_nets {limit_ps restore_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach name [slew_violators $limit_ps] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+            puts "ECO: slew at port $name is left to the port buffers"
+            continue
+        }
+        if {[llength $pin] != 1} {
+            utl::error FLW 920 "Slew violator $name matches [llength $pin] pins."
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] eq "CLOCK"} {
+            utl::error FLW 921 "Slew violator $name is on clock net [$net getName]."
+        }
+        dict set nets [$net getName] $net
+    }
+    set_max_transition $restore_ps [current_design]
+    set count 0
+    foreach {name net} $nets {
+        set driver_bin ""
+        set clusters [dict create]
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set bin "[expr {$x / (15 * $dbu)}] [expr {$y / (15 * $dbu)}]"
+            if {[$iterm isOutputSignal]} {
+                set driver_bin $bin
+            } elseif {[$iterm isInputSignal]} {
+                dict lappend clusters $bin [list $iterm $x $y]
+            }
+        }
+        foreach {bin loads} $clusters {
+            if {$bin eq $driver_bin} {
+                continue
+            }
+            set sx 0; set sy 0; set pins {}
+            foreach load $loads {
+                lassign $load iterm x y
+                set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            set n [llength $loads]
+            set cell [expr {$n > 12 ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+            set location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
+            incr count
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
+                -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+            puts "ECO: eco_slew_$count drives $n loads of [$net getName] from $location"
+        }
+    }
+    return $count
+}
+
+# The cells' max_transition and sign-off's slew limit, in ps
+set slew_limit 320
+set split [split_slew_nets [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] $slew_limit]
+puts "ECO: $split buffers split the nets over the slew target"
 global_connect
 
 # Repair slew, setup and hold, then legalize the new and resized cells
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper

@@ -49,9 +49,10 @@ estimates, because the SRAM views are typical only.
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
 | `make final` | Clock tree, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
-| `make eco` | The scripted ECO on the routed database (scan output buffers, fill under the placement blockages, slew and hold repair), as the flow variant `base_eco`; its first run stopped in detailed routing on a pin with no access point ([record](runs/full1_eco.rst)) |
-| `make signoff` | Everything from a clean checkout to the GDS, the scan shift test, the stage balance on extracted parasitics, and `signoff run signoff/snowcap_mrf.toml` with every check (about 4 hours on 7 or 8 threads) |
-| `make views` | Liberty models at SS and FF, the abstract LEF, the GDS and the final netlist in `build/views/base` (tried on the global-route database only) |
+| `make eco` | The scripted ECO on the routed database of `FLOW_VARIANT` (`flow/eco.tcl`): scan output buffers where a chain ends on a flop, fill under the placement blockages, slew repair on the extracted parasitics, setup and hold repair, and every signal routed again along the global routes; written as the flow variant `base_eco` |
+| `make signoff` | Everything from a clean checkout to the GDS, the scan shift test, the stage balance on extracted parasitics, and `signoff run signoff/snowcap_mrf.toml` with every check (about 3 hours on 8 threads) |
+| `make signoff-eco` | `make eco`, then the same checks and sign-off run on the ECO's layout (`signoff run ... -D layout=base_eco`) |
+| `make views` | Liberty models at SS and FF, each in a session of its own, the abstract LEF, the GDS, the netlist and the SPEF of the layout that `LAYOUT` names (default `base`; `LAYOUT=base_eco` for the ECO) in `build/views/` |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 
 The test command is `make ci`, run by `.ci/run`.
