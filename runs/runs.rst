@@ -100,6 +100,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 282 router violations before the stop
      - 70,406 plus 270 ECO cells
      - not measured
+   * - ``full1_eco2``
+     - ``full1`` with ``flow/eco.tcl`` of ``2d2692e`` and the slew split
+     - GDS, whole sign-off run
+     - +21.58
+     - 0
+     - +8.28
+     - none
+     - 0
+     - 70,425 placed
+     - 174.7 x 115.0 um core, 59.9%
 
 Records:
 
