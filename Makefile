@@ -100,15 +100,16 @@ views: final
 	done
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS)/
 
-# Build to GDS, run the project's own checks, then every sign-off check in both modes
+# Build to GDS, run the project's own checks, then every sign-off check in both modes. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
 signoff: final
 	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(FLOW_VARIANT)
-	$(SIGNOFF) -D layout=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/full
+	$(SIGNOFF) -D layout=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # The same on the ECO of the routed database
 signoff-eco: eco
 	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
-	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) --out build/signoff/full
+	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 clean-flow:
 	rm -rf $(WORK_HOME)
