@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
 
+# Build the power grid again from flow/pdn.tcl, so that a change of the grid reaches the routed database: pdngen
+# -ripup removes the old one. Every signal wire is routed again below, around the new straps.
+source $::env(PDN_TCL)
+pdngen -ripup
+pdngen
+
 # Every netlist edit from here on is tracked by the incremental global router
 global_route -start_incremental
 

@@ -16,12 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-# The vertical M7 and M9 pairs sit half a pitch in from the core's west edge, so that the eight pairs leave about 11 um
-# at both edges. With an offset of 2.0 the east 20 um had none, and run full1's sign-off drop peaked there at 2.95%
-# (M1 rails at x = 167 um, east of the weight SRAM).
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+# M7, M8 and M9 pairs stand 10.8 um apart, as the M5 and M6 straps do, so that no cell or SRAM pin lies more than
+# about 5.4 um from a strap of each. At 21.6 um, run full1 dropped 2.95% on the rails east of the weight SRAM (the
+# last pairs stood 20 um from the core edge), and run full2, with the pairs moved half a pitch east, 3.39% at the
+# weight SRAM's pins, which then fell between two pairs. Signals use M7 for under 0.3% of its tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
