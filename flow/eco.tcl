@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+file mkdir $::env(REPORTS_DIR)
 
 # Read the routed design and sign-off's parasitics at each corner
 read_db $::env(ECO_ODB)
@@ -214,7 +215,9 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $touched nets touched"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The rebuilt grid can leave a few global-routing cells over capacity, where the new straps stand on the old routes;
+# the detailed router, which routes every signal again, resolves them.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Routing only the touched nets stopped with DRT-1231 (a pin of an untouched net without an access point) after the
 # router had swept the whole block twice (run full1_eco). Drop every signal wire and route again along the global
