@@ -100,6 +100,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 282 router violations before the stop
      - 70,406 plus 270 ECO cells
      - not measured
+   * - ``full2``
+     - ``788c3d5`` (flow at ``c514074`` and ``788c3d5``), ``make signoff`` on a clean clone
+     - GDS, whole sign-off run
+     - +22.16
+     - 0
+     - -0.72
+     - none
+     - 0
+     - 63,921 (69,946 placed)
+     - 174.7 x 115.0 um core, 59.2%
    * - ``full1_eco2``
      - ``full1`` with ``flow/eco.tcl`` of ``2d2692e`` and the slew split
      - GDS, whole sign-off run
@@ -123,3 +133,4 @@ Records:
    lanecut
    full1
    full1_eco
+   full2

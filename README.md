@@ -5,40 +5,44 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/full1_final.png)
+![Routed layout](runs/full2_final.png)
 
-The picture shows the routed design of run `full1`: slice SRAMs on the west, the weight SRAM on the east, the lane in
-green, the window and slice logic in orange and the configuration unit in purple. The hatched strips are the placement
-blockages in front of the SRAM pins.
+The picture shows the routed design of run `full2`: slice SRAMs on the west, the weight SRAM on the east, the lane in
+green, the window and slice logic in orange and the configuration unit in purple. The white strips in front of the
+SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
 
-**Status: not signed off.** The full-size design is routed to GDS at 889 ps, and the whole sign-off run passes every
-check except those listed in `signoff/pending` (see the table). The RTL is frozen at `d5c053c`, with the outline below.
+**Status: not signed off.** Run `full2`, one `make signoff` on a clean clone (flow at `788c3d5`), is routed to GDS at
+889 ps, and its whole sign-off run passes every check but two, listed in `signoff/pending`: hold at FF misses by
+0.72 ps on one scan input path, and the static IR drop reaches 3.39% at the weight SRAM against 3%. The RTL is frozen
+at `d5c053c`, with the outline below. The committed `flow/pdn.tcl` halves the M7 to M9 strap pitch for the IR miss, and
+no run to GDS has used it from the floorplan on (see [runs](runs/runs.rst)).
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off of `full1` at `85bf557` |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload`, sign-off of `full1` |
-| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run, sign-off of `full1` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,406 placed | `full1` ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +12.35 ps (TT +207 ps, FF +267 ps), TNS 0 | sign-off of `full1` |
-| Hold at SS, TT and FF | +3.6 ps at FF, +16.8 ps at SS | sign-off of `full1` |
-| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 33.8 to 93.6 ps | `make stage-balance-final` on `full1` |
-| SLVT at most 25% of cells | 21.3% | `scripts/slvt_share` on `full1` |
-| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um, core 174.690 x 115.020 um | `scripts/utilization` on `full1` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 25 ps, clock skew 51 ps | sign-off of `full1` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 255,202 um; 0 router and 0 DRC violations | sign-off of `full1` |
-| Static IR drop at most 3% (grid designed for 2%) | 2.95% (estimate: typical SRAM views) at 60.2 mW | sign-off of `full1` |
-| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off of `full1` |
-| Mutants: 85% overall, 70% in control | 28 of 30 and 19 of 20, survivors listed in doc/verification.rst | sign-off of `full1` |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, all flushed and read back | `make scan-flush` on `full1` |
-| Electrical rules (slew 320 ps) | 16 pins over at FF, worst 362.5 ps; scan_out[5] to [8] have no port buffer | sign-off of `full1` |
-| LVS | wells: 77 n-well pieces reach no tap | sign-off of `full1` |
-| GDS, LEF, Liberty, netlist, SPEF | GDS and netlist built; LEF and Liberty by `make views` | `full1` |
+| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off of `full2` |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload`, sign-off of `full2` |
+| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run, sign-off of `full2` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 69,946 placed | `full2` ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +22.16 ps (TT +190 ps, FF +254 ps), TNS 0 | sign-off of `full2` |
+| Hold at SS, TT and FF | -0.72 ps at FF on one endpoint (scan_in[0] to a scan input), +4.2 ps at TT, +12.5 ps at SS | sign-off of `full2` |
+| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 32.2 to 88.0 ps | `make signoff` (stage-balance-final) of `full2` |
+| SLVT at most 25% of cells | 21.2% | `scripts/slvt_share` on `full2` |
+| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um, core 174.690 x 115.020 um | `scripts/utilization` on `full2` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 21 ps, clock skew 59 ps | sign-off of `full2` |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,625 um; 0 router and 0 DRC violations | sign-off of `full2` |
+| Static IR drop at most 3% (grid designed for 2%) | 3.39% on VDD, 3.17% on VSS, at the weight SRAM (estimate: typical SRAM views), at 60.1 mW | sign-off of `full2` |
+| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off of `full2` |
+| Mutants: 85% overall, 70% in control | 27 of 30 and 19 of 20, survivors listed in doc/verification.rst | sign-off of `full2` |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, all flushed and read back | `make signoff` (scan-flush) of `full2` |
+| Electrical rules (slew 320 ps) | pass at SS, TT and FF; every scan output on a port buffer | sign-off of `full2` |
+| LVS | pass | sign-off of `full2` |
+| GDS, LEF, Liberty, netlist, SPEF | GDS, netlist and SPEF built; LEF and Liberty by `make views` (run on `full1_eco2`'s layout) | `full2` |
 
 Every open item stands in `signoff/pending`. Figures from sign-off that involve the SRAMs (timing, power, IR drop) are
-estimates, because the SRAM views are typical only.
+estimates, because the SRAM views are typical only. `full2`'s sign-off ran in a clone outside the project's folder
+tree, so its lock check had nothing to compare and was N/A; `signoff lock` in the working tree passes.
 
 ## Using the repository
 
