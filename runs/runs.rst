@@ -110,6 +110,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,921 (69,946 placed)
      - 174.7 x 115.0 um core, 59.2%
+   * - ``full2_eco``
+     - ``full2`` with ``flow/eco.tcl`` and ``flow/pdn.tcl`` of ``3e0cab4`` (grid rebuilt at 10.8 um)
+     - GDS, whole sign-off run
+     - +21.31
+     - 0
+     - -0.74
+     - allowed, cleared by the router
+     - 0
+     - 70,089 placed
+     - 174.7 x 115.0 um core, 59.3%
    * - ``full1_eco2``
      - ``full1`` with ``flow/eco.tcl`` of ``2d2692e`` and the slew split
      - GDS, whole sign-off run
@@ -134,3 +144,4 @@ Records:
    full1
    full1_eco
    full2
+   full2_eco
