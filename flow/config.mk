@@ -63,6 +63,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# Paths from input ports get a hold margin of their own (flow/port_hold.tcl): in run full2 one lost 15 ps between the
+# tree and sign-off, where register-to-register paths lost at most 5.
+export PORT_HOLD_TCL = $(FLOW_DIR)/port_hold.tcl
+export PORT_HOLD_MARGIN = 25
 # Repair slew to 80% of the limit: with the estimates of global routing, run full1 left 16 pins over 320 ps at
 # sign-off's FF corner (worst 362.5 ps) where the flow saw one.
 export SLEW_MARGIN = 20

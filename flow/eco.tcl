@@ -174,6 +174,8 @@ global_connect
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
+source $::env(PORT_HOLD_TCL)
+hold_port_paths $::env(PORT_HOLD_MARGIN) 100 BUFx2_ASAP7_75t_R {}
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set locked {}

@@ -92,8 +92,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, then give the paths from input ports their own hold margin
 repair_timing_helper
+source $::env(PORT_HOLD_TCL)
+hold_port_paths $::env(PORT_HOLD_MARGIN) 100 BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
