@@ -78,11 +78,17 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(ECO_VARIANT)
 # Hold is repaired to a smaller margin than in the flow: the ECO reads the extracted parasitics, and the 15 ps of the
 # flow added 264 hold buffers to run full1, whose sign-off hold was +3.6 ps.
 ECO_HOLD_MARGIN = 8
+# ECO_ROUTE = all rebuilds the grid and routes every signal again; touched reroutes only the nets that the ECO changes.
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's extraction of the same layout (build/signoff/full/parasitics).
+ECO_ROUTE ?= all
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF=$(RESULTS)/6_final.spef
+		ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF=$(RESULTS)/6_final.spef \
+		ECO_ROUTE=$(ECO_ROUTE) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	scripts/utilization $(ECO_RESULTS)/6_final.odb
 	scripts/slvt_share $(ECO_RESULTS)/6_final.odb

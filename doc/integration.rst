@@ -55,13 +55,13 @@ output, so a chain with an odd number of flops delivers its data inverted.
    :header-rows: 1
 
    * - Chains
-     - Flops each (run ``trial1``)
+     - Flops each (runs ``full2`` and ``full3``)
      - Clock
    * - 0 to 6
-     - 581
+     - 639
      - ``clk_core``
    * - 7
-     - 575
+     - 638
      - ``clk_core``
    * - 8
      - 233

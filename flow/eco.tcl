@@ -9,8 +9,12 @@ read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's own extraction at SS and FF; ECO_SPEF serves both otherwise.
+set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne "" ? $::env(ECO_SPEF_SLOW) : $::env(ECO_SPEF)}]
+set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] && $::env(ECO_SPEF_FAST) ne "" ? $::env(ECO_SPEF_FAST) : $::env(ECO_SPEF)}]
+puts "ECO: parasitics $spef_slow at SS, $spef_fast at FF"
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -36,11 +40,19 @@ foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
 
-# Build the power grid again from flow/pdn.tcl, so that a change of the grid reaches the routed database: pdngen
-# -ripup removes the old one. Every signal wire is routed again below, around the new straps.
-source $::env(PDN_TCL)
-pdngen -ripup
-pdngen
+# ECO_ROUTE = all builds the power grid again from flow/pdn.tcl, so that a change of the grid reaches the routed
+# database (pdngen -ripup removes the old one), and routes every signal again below, around the new straps. ECO_ROUTE =
+# touched keeps the grid and every wire whose net the ECO leaves alone, so that the extracted timing of the rest holds.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$route_mode ni {all touched}} {
+    utl::error FLW 922 "ECO_ROUTE is '$route_mode'; it must be all or touched."
+}
+puts "ECO: route mode $route_mode"
+if {$route_mode eq "all"} {
+    source $::env(PDN_TCL)
+    pdngen -ripup
+    pdngen
+}
 
 # Every netlist edit from here on is tracked by the incremental global router
 global_route -start_incremental
@@ -222,20 +234,22 @@ puts "ECO: $touched nets touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Routing only the touched nets stopped with DRT-1231 (a pin of an untouched net without an access point) after the
-# router had swept the whole block twice (run full1_eco). Drop every signal wire and route again along the global
-# routing guides, which the router sweeps in about the same time.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+# router had swept the whole block twice (run full1_eco). With ECO_ROUTE = all, every signal wire is dropped and routed
+# again along the global routing guides, which the router sweeps in about the same time.
+if {$route_mode eq "all"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+    puts "ECO: wires of $destroyed nets dropped, to route again along the guides"
 }
-puts "ECO: wires of $destroyed nets dropped, to route again along the guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 
 # Repair antennas that the new wires break
