@@ -67,6 +67,9 @@ export HOLD_SLACK_MARGIN = 15
 # tree and sign-off, where register-to-register paths lost at most 5.
 export PORT_HOLD_TCL = $(FLOW_DIR)/port_hold.tcl
 export PORT_HOLD_MARGIN = 25
+# The ECO's clock pin slew target at SS (flow/clock_slew.tcl), for sign-off's 60 ps at TT
+export CLOCK_SLEW_TCL = $(FLOW_DIR)/clock_slew.tcl
+export ECO_CLOCK_SLEW_TARGET = 66
 # Repair slew to 80% of the limit: with the estimates of global routing, run full1 left 16 pins over 320 ps at
 # sign-off's FF corner (worst 362.5 ps) where the flow saw one.
 export SLEW_MARGIN = 20

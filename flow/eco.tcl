@@ -180,6 +180,8 @@ proc split_slew_nets {limit_ps restore_ps} {
 set slew_limit 320
 set split [split_slew_nets [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] $slew_limit]
 puts "ECO: $split buffers split the nets over the slew target"
+source $::env(CLOCK_SLEW_TCL)
+puts "ECO: [upsize_clock_drivers $::env(ECO_CLOCK_SLEW_TARGET)] clock drivers upsized for clock pin slew"
 global_connect
 
 # Repair slew, setup and hold, then legalize the new and resized cells
