@@ -63,8 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
-# Paths from input ports get a hold margin of their own (flow/port_hold.tcl): in run full2 one lost 15 ps between the
-# tree and sign-off, where register-to-register paths lost at most 5.
+# Paths from input ports get a hold margin of their own (flow/port_hold.tcl): the flow's hold repair left one under
+# its 15 ps after the tree, and it reached sign-off of run full2 0.7 ps short.
 export PORT_HOLD_TCL = $(FLOW_DIR)/port_hold.tcl
 export PORT_HOLD_MARGIN = 25
 # The ECO's clock pin slew target at SS (flow/clock_slew.tcl), for sign-off's 60 ps at TT

@@ -252,7 +252,46 @@ if {$route_mode eq "all"} {
     }
     puts "ECO: wires of $destroyed nets dropped, to route again along the guides"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+# A routed neighbour can leave a pin of an untouched net without an access point (DRT-1231; run full3_eco, on a scan
+# enable pin). The router names the pin in the log that make's run target writes: drop that net's wire as well, and
+# route again, up to three times.
+proc eco_detailed_route {} {
+    set log_file [file join $::env(LOG_DIR) eco.log]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+            return
+        }
+        if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+            error $message
+        }
+        set stream [open $log_file]
+        set text [read $stream]
+        close $stream
+        set block [ord::get_db_block]
+        set dropped 0
+        foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            # The router prints the database's names, whose instance part may hold a '/'
+            set split [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "ECO: DRT-1231 names $name, whose instance is not in the database"
+            }
+            set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+            set net [$iterm getNet]
+            set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr dropped
+                puts "ECO: DRT-1231 on $name: wire of [$net getName] dropped, to route again"
+            }
+        }
+        if {!$dropped} {
+            error $message
+        }
+    }
+}
+eco_detailed_route
 
 # Repair antennas that the new wires break
 if {[check_antennas]} {

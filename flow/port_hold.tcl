@@ -1,10 +1,11 @@
 # Hold margin for the paths from input ports
 #
 # A port's budget counts from the mean clock arrival of the layout (at_mean_arrival), and a port path has no common
-# clock path with its capture register. Both move as the tree is repaired and the nets are routed: in run full2 the
-# path scan_in[0] to u_slice_loader/write_data[2]$_DFF_P_/SI left the tree step with the flow's 15 ps of hold margin
-# and reached sign-off 0.7 ps short. hold_port_paths puts a buffer ahead of each register pin whose hold slack from an
-# input port is below its own margin, at either corner, where the pin's setup slack can spare the buffer's delay.
+# clock path with its capture register. In run full2 the path scan_in[0] to u_slice_loader/write_data[2]$_DFF_P_/SI,
+# one buffer long into a register clocked 23 ps after the mean, reached sign-off 0.7 ps short; in run full3 the flow's
+# hold repair to 15 ps left it at 8.8 ps after the tree. hold_port_paths puts a buffer ahead of each register pin whose
+# hold slack from an input port is below its own margin, at either corner, where the pin's setup slack can spare the
+# buffer's delay.
 # A synchronizer's first stage takes an asynchronous input, whose budget has no meaning for hold, and gets no cell ahead
 # of it.
 # Times are in the session's unit, ps.
