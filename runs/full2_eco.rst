@@ -34,9 +34,8 @@ Sign-off: ``SIGNOFF FAIL``, 26 checks passed, one failed:
       fail hold/func/FF: -0.000744 ns (at least 0), scan_in[0] to u_slice_loader/write_data[2]$_DFF_P_/SI; 1 of 11006 endpoints miss
 
   The ECO's own timing, on the flow's SDC, read +0.37 ps for the worst hold path and placed its 5 hold buffers
-  elsewhere. The likely cause, not yet checked, is that the flow's constraints and sign-off's differ on that input
-  (driving cell and input delay from the locked port budgets), so the flow's hold margin does not cover it. A delay cell on that one pin, placed with ``insert_buffer
-  -load_pins`` and timed against sign-off's constraints, is the next step; it has not been run.
+  elsewhere. The cause was found afterwards and is in :doc:`full2_eco2`: the constraints agree; the flow's hold repair
+  left that port path under its margin, and routing took the rest.
 
 The lock check was N/A in that clone, as in ``full2``.
 

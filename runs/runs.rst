@@ -130,6 +130,26 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 70,425 placed
      - 174.7 x 115.0 um core, 59.9%
+   * - ``full2_eco2``
+     - ``full2_eco`` with ``flow/eco.tcl`` of ``88fbdf7`` (port hold margin, every signal routed again)
+     - GDS, whole sign-off run
+     - -3.52
+     - -0.0045
+     - +10.51
+     - allowed, cleared by the router
+     - 0
+     - 70,173 placed
+     - 174.7 x 115.0 um core, 59.3%
+   * - ``full3``
+     - ``88fbdf7``, ``make signoff`` on a clean clone
+     - GDS, whole sign-off run
+     - +13.47
+     - 0
+     - +5.75
+     - none
+     - 0
+     - 63,921 (70,067 placed)
+     - 174.7 x 115.0 um core, 59.3%
 
 Records:
 
@@ -145,3 +165,5 @@ Records:
    full1_eco
    full2
    full2_eco
+   full2_eco2
+   full3

@@ -1,0 +1,57 @@
+Run full3: make signoff on a clean clone of 88fbdf7
+===================================================
+
+``full3`` is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of ``88fbdf7`` with an empty
+``build/``, in one invocation: 163 minutes on 8 threads, from synthesis to the end of the sign-off run. The clone lay
+beside the working tree, so sign-off's lock check compared the locked limits and passed. It is the first run whose
+grid comes from the committed ``flow/pdn.tcl`` (M7, M8 and M9 pairs 10.8 um apart) from the floorplan on, and the first
+with the port hold margin of ``flow/port_hold.tcl``.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Floorplan
+     - 56.24%; die 179.010 x 119.340 um, core 174.690 x 115.020 um
+   * - Global placement
+     - WNS -87.5 ps after SLVT recovery, as ``full2``; SLVT 20.3% of 63,878 cells
+   * - Scan stitch
+     - chains 0 to 6: 639 flops, 7: 638, 8: 233 (``clk_cfg``); a port buffer on each chain end
+   * - Clock tree (11 min)
+     - 3,030 hold buffers, then 137 port hold buffers in two rounds (139 port paths under 25 ps);
+       WNS +8.97 ps, hold +14.79 ps on placement parasitics
+   * - Global route (38 min)
+     - no overflow; 445 buffers and 88 hold buffers in repair; 348,385 um
+   * - Detailed route (49 min)
+     - 0 violations; peak 20.5 GB
+   * - Final
+     - 70,067 cells, 59.25%, SLVT 21.5%; floorplan and scan checks pass
+
+Sign-off
+--------
+
+``SIGNOFF FAIL``: 26 checks passed, two failed, none open.
+
+- slack: every path meets at every corner in both modes: setup +13.47 ps at SS (TT +190.9, FF +253.9), hold +5.75 ps
+  at FF (TT +11.1, SS +23.2). Its one failed item was the pending row that ``full2`` left::
+
+      fail pending/*: nothing fails under the pending row snowcap_mrf:slack: remove the row
+
+- clocks: one clock pin over the slew limit at TT::
+
+      fail slew/func/TT: 60.527 ps (at most 60), u_slice_buffer.ram_enable[1]$_SDFF_PP0_/CLK; 1 of 5344 pins over
+
+  The pin is the far end of ``clknet_leaf_12_clk_core_regs``, which also clocks the SRAM
+  ``u_slice_buffer.g_ram[1]`` 20.5 um from the leaf buffer (38 fF, 16.8 ps of wire at SS). At SS it reads 72.3 ps.
+- IR drop 1.40% (estimate: typical SRAM views), power 60.1 mW, DRC 0, router 0, 253,020 um of wire (379 um on M7),
+  clock skew 61.8 ps, port skew 20.2 ps.
+- Shift test (scan flush) passes; stage balance passes, every lane stage 34.5 to 85.1 ps from zero slack.
+- Coverage 100% of lines and 98.3% of branches; mutants 93.3% overall and 95.0% in control.
+- ``runs/signoff.csv`` was written by this run's ``--record``; it is not committed from here, since ``full3_eco``
+  follows.
+
+.. image:: full3_final.png
