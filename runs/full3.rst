@@ -51,7 +51,22 @@ Sign-off
   clock skew 61.8 ps, port skew 20.2 ps.
 - Shift test (scan flush) passes; stage balance passes, every lane stage 34.5 to 85.1 ps from zero slack.
 - Coverage 100% of lines and 98.3% of branches; mutants 93.3% overall and 95.0% in control.
-- ``runs/signoff.csv`` was written by this run's ``--record``; it is not committed from here, since ``full3_eco``
-  follows.
+- ``runs/signoff.csv`` holds this run's figures, written by its ``--record``.
+
+ECO
+---
+
+``make -o final signoff-eco ECO_ROUTE=touched NUM_CORES=8 SIGNOFF_FLAGS=--record``, with ``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST`` on sign-off's ``SS.spef`` and ``FF.spef`` of this run, in the same checkout fast-forwarded to
+``663b30b``. On those parasitics the ECO read setup +13.47 ps, hold +5.75 ps and TNS 0, as sign-off did. It upsized
+``clkbuf_leaf_12_clk_core_regs`` (3 pins over 66 ps at SS) and ``clkbuf_leaf_38_clk_core_regs`` (1 pin) from
+``BUFx12_ASAP7_75t_L`` to ``BUFx16f_ASAP7_75t_L``, added port hold buffers for 19 paths under 25 ps, and changed 24
+cells and 48 nets. Detailed routing then stopped after 3 minutes::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane/u_exp2.c0_s7\[6\]$_DFF_P_/SE does not have access point
+
+``3ebbd9c`` drops the wire of the net that the router names and routes again. With it (checkout at ``3ebbd9c``), the
+second attempt dropped ``net10194``, a scan enable branch, and routed past the point of the first stop. That run had not
+reached sign-off when these records were written.
 
 .. image:: full3_final.png

@@ -44,8 +44,8 @@ yet been through sign-off. The RTL is frozen at `d5c053c`, with the outline belo
 | GDS, LEF, Liberty, netlist, SPEF | GDS, netlist and SPEF built; LEF and Liberty by `make views` (last run on `full1_eco2`'s layout) | `full3` |
 
 Every open item stands in `signoff/pending`. Figures from sign-off that involve the SRAMs (timing, power, IR drop) are
-estimates, because the SRAM views are typical only. `runs/signoff.csv` still holds the figures recorded from
-`full2_eco`.
+estimates, because the SRAM views are typical only. `runs/signoff.csv` holds the figures that the sign-off run of `full3`
+recorded (`--record`).
 
 ## Using the repository
 
