@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final eco views scan-flush scan-flush-faults stage-balance-final signoff signoff-eco
+.PHONY: cts route final eco extract views scan-flush scan-flush-faults stage-balance-final signoff
 
 cts: place
 	$(ORFS) place
@@ -106,16 +106,23 @@ views: final
 	done
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS)/
 
-# Build to GDS, run the project's own checks, then every sign-off check in both modes. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
-signoff: final
-	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(FLOW_VARIANT)
-	$(SIGNOFF) -D layout=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
+# Sign-off's own extraction of the routed layout at each corner, for the ECO
+EXTRACT = build/signoff/extract
 
-# The same on the ECO of the routed database
-signoff-eco: eco
+extract: final
+	$(SIGNOFF) -D layout=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) --out $(EXTRACT)
+
+# Build to GDS, extract, run the ECO on what is left (it routes only the nets that it changes, and passes the layout
+# on unchanged when it changes nothing), run the project's own checks and every sign-off check in both modes on the
+# ECO's layout, then build the views of that layout. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv. The views are built whatever the verdict, and the target then fails with sign-off.
+signoff: extract
+	$(MAKE) eco ECO_ROUTE=touched ECO_SPEF_SLOW=$(EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(EXTRACT)/parasitics/FF.spef
 	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
-	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
+	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; \
+		echo $$? > build/signoff/full.status
+	$(MAKE) views LAYOUT=$(ECO_VARIANT)
+	exit $$(cat build/signoff/full.status)
 
 clean-flow:
 	rm -rf $(WORK_HOME)

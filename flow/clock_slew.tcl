@@ -1,9 +1,9 @@
-# Clock pin slew in the ECO
-#
+# Clock pin slew
+
 # Sign-off limits the slew at every register clock pin to 60 ps at TT, a corner that the flow does not load. In run
-# full3 one pin read 60.5 ps at TT and 72.3 ps at SS, at the far end of a leaf net that also clocks an SRAM. At SS the
-# two corners' ratio there was 1.19, so a target of 66 ps at SS stands for about 55 ps at TT. upsize_clock_drivers
-# gives the driver of each clock net with a pin over the target the next larger buffer, once.
+# full3 one pin read 60.5 ps at TT and 72.3 ps at SS, at the far end of a leaf net that also clocked an SRAM. At SS the
+# two corners' ratio there was 1.19. upsize_clock_drivers gives the driver of each clock net with a pin over the target
+# the next larger buffer, once: after the tree on placement estimates, and in the ECO on extracted parasitics.
 # Times are in the session's unit, ps.
 
 # Register and macro clock pins whose slew at the worst loaded corner is over the target

@@ -54,20 +54,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Clock tree
-# The SRAM clock pins leave the clock net for the tree builder and join the register tree after it. Timing repair
-# then runs in post_cts.tcl, once the constraints are read again with the built tree.
+# The SRAM clock pins leave the clock net for the tree builder. After it, each gets a buffer of its own at the pin, on
+# the branch above the nearest register leaf, and clock nets with a pin over the slew target at SS get a larger driver.
+# Timing repair then runs in post_cts.tcl, once the constraints are read again with the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Clock pin slew target after the tree, at SS on placement estimates, for sign-off's 60 ps at TT
+export CTS_CLOCK_SLEW_TARGET = 50
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 # Paths from input ports get a hold margin of their own (flow/port_hold.tcl): the flow's hold repair left one under
 # its 15 ps after the tree, and it reached sign-off of run full2 0.7 ps short.
 export PORT_HOLD_TCL = $(FLOW_DIR)/port_hold.tcl
 export PORT_HOLD_MARGIN = 25
-# The ECO's clock pin slew target at SS (flow/clock_slew.tcl), for sign-off's 60 ps at TT
+# The ECO's clock pin slew target at SS on extracted parasitics (flow/clock_slew.tcl), for sign-off's 60 ps at TT
 export CLOCK_SLEW_TCL = $(FLOW_DIR)/clock_slew.tcl
 export ECO_CLOCK_SLEW_TARGET = 66
 # Repair slew to 80% of the limit: with the estimates of global routing, run full1 left 16 pins over 320 ps at

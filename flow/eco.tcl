@@ -189,7 +189,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
 source $::env(PORT_HOLD_TCL)
-hold_port_paths $::env(PORT_HOLD_MARGIN) 100 BUFx2_ASAP7_75t_R {}
+# The ECO times the layout on its own extraction, so paths from ports take the ECO's hold margin
+hold_port_paths $::env(HOLD_SLACK_MARGIN) 100 BUFx2_ASAP7_75t_R {}
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set locked {}
@@ -231,6 +232,15 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $touched nets touched"
+
+# Pass the routed database on as it is when the repairs leave every cell and net alone
+if {$touched == 0 && $moved == 0} {
+    puts "ECO: nothing to change, so the routed database passes on unchanged"
+    file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
+    exit
+}
 # The rebuilt grid can leave a few global-routing cells over capacity, where the new straps stand on the old routes;
 # the detailed router, which routes every signal again, resolves them.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt

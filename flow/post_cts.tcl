@@ -59,7 +59,13 @@ foreach inst [$block getInsts] {
     dict lappend leaves $root [list $net {*}$location]
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
+# Give each SRAM clock pin a buffer of its own, placed at the pin and fed from the branch net above the nearest leaf of
+# its clock's register tree. The pin loads 25 fF, as much as 40 flops: hung on a shared leaf in run full3, it pushed
+# the far registers of that leaf over the clock slew limit. One buffer stage below the branch, the SRAM clock arrives
+# with the leaf's registers, and no later, because the SRAM's inputs need 50 ps of hold.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name clock
     set inst [$block findInst $name]
@@ -70,6 +76,8 @@ foreach entry $::sram_clock_pins {
     if {![dict exists $leaves $clock]} {
         utl::error FLW 910 "No register tree leaf found on $clock for $name."
     }
+
+    # Find the nearest leaf and the branch net that feeds it
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves $clock] {
@@ -80,10 +88,30 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "Connected %s/clk to %s, %.1f um from its driver" $name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set leaf_buffer [net_driver $best]
+    set branch [[$leaf_buffer findITerm A] getNet]
+
+    # Place the buffer in the open row in front of the pin edge
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    set macro_box [$inst getBBox]
+    set width [$sram_buffer_master getWidth]
+    if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+        set buffer_x [expr {[$macro_box xMin] - $width - 2 * $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation $buffer_x [expr {$y - [$sram_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock: %s/clk on %s, fed from %s above leaf %s (%.1f um from the pin)" $name [$buffer getName] \
+        [$branch getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    incr index
 }
+detailed_placement
 
 # Read the constraints again, now with propagated clocks and port budgets from the built tree
 set ::clock_tree_built 1
@@ -91,6 +119,10 @@ source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Upsize the driver of each clock net with a clock pin over the slew target at SS
+source $::env(CLOCK_SLEW_TCL)
+upsize_clock_drivers $::env(CTS_CLOCK_SLEW_TARGET)
 
 # Repair setup and hold at both corners, then give the paths from input ports their own hold margin
 repair_timing_helper

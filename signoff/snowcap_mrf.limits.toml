@@ -92,3 +92,14 @@ max = 0.99
 figure = "latency_excess"
 value = "bench_latency_cycles - bench_voxel_interval"
 max = 43
+
+# Outline fixed at RTL freeze by 56% starting utilization: die 179.010 x 119.340 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 21364
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
