@@ -122,7 +122,9 @@ report_worst_slack -min
 
 # Upsize the driver of each clock net with a clock pin over the slew target at SS
 source $::env(CLOCK_SLEW_TCL)
-upsize_clock_drivers $::env(CTS_CLOCK_SLEW_TARGET)
+if {[upsize_clock_drivers $::env(CTS_CLOCK_SLEW_TARGET)] > 0} {
+    estimate_parasitics -placement
+}
 
 # Repair setup and hold at both corners, then give the paths from input ports their own hold margin
 repair_timing_helper
