@@ -67,9 +67,42 @@ scan-flush-faults:
 	tests/scan/scan_flush_faults --netlist $(LAYOUT_RESULTS)/6_final.v \
 		--manifest $(WORK_HOME)/reports/asap7/snowcap_mrf/$(FLOW_VARIANT)/scan_chains.txt --out build/scan_flush/$(LAYOUT)_faults
 
+# Reports of the routed layout on sign-off's extraction of it, one corner a session. The latency and stage-balance
+# reports are hand-off views; the clock and path reports go to the run records.
+VIEWS = build/views/$(LAYOUT)
+REPORTS = build/reports/$(LAYOUT)
+PARASITICS ?= build/signoff/full/parasitics
+
+.PHONY: reports clock-report worst-paths latency-report
+
+reports: stage-balance-final clock-report worst-paths latency-report
+
 stage-balance-final:
+	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance_final \
-		BALANCE_ODB=$(LAYOUT_RESULTS)/6_final.odb BALANCE_SPEF=$(LAYOUT_RESULTS)/6_final.spef
+		BALANCE_ODB=$(LAYOUT_RESULTS)/6_final.odb BALANCE_SPEF=$(CURDIR)/$(PARASITICS)/SS.spef \
+		BALANCE_REPORT=$(CURDIR)/$(VIEWS)/stage_balance.txt
+
+clock-report:
+	mkdir -p $(REPORTS)
+	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow \
+		CLOCK_ODB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(PARASITICS)/SS.spef CLOCK_REPORT=$(CURDIR)/$(REPORTS)/clock_ss.txt
+	$(ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast \
+		CLOCK_ODB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(PARASITICS)/FF.spef CLOCK_REPORT=$(CURDIR)/$(REPORTS)/clock_ff.txt
+
+worst-paths:
+	mkdir -p $(REPORTS)
+	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_setup \
+		PATHS_CHECK=setup PATHS_ODB=$(LAYOUT_RESULTS)/6_final.odb PATHS_SPEF=$(CURDIR)/$(PARASITICS)/SS.spef \
+		PATHS_REPORT=$(CURDIR)/$(REPORTS)/paths_setup_ss.txt
+	$(ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_hold \
+		PATHS_CHECK=hold PATHS_ODB=$(LAYOUT_RESULTS)/6_final.odb PATHS_SPEF=$(CURDIR)/$(PARASITICS)/FF.spef \
+		PATHS_REPORT=$(CURDIR)/$(REPORTS)/paths_hold_ff.txt
+
+# Result latency of every index of the workload run, on the final netlist
+latency-report:
+	mkdir -p $(VIEWS)
+	scripts/latency_report --netlist $(LAYOUT_RESULTS)/6_final.v --out build/latency/$(LAYOUT) --report $(VIEWS)/latency.rst
 
 # Timing and electrical ECO on the routed database, written as a variant of its own
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -97,8 +130,6 @@ eco: final
 
 # Liberty views at SS and FF, each in a session of its own, the abstract LEF, the GDS and the netlist, of the layout
 # that LAYOUT names
-VIEWS = build/views/$(LAYOUT)
-
 views: final
 	for corner in slow fast; do \
 		$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -118,10 +149,10 @@ extract: final
 # runs/signoff.csv. The views are built whatever the verdict, and the target then fails with sign-off.
 signoff: extract
 	$(MAKE) eco ECO_ROUTE=touched ECO_SPEF_SLOW=$(EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(EXTRACT)/parasitics/FF.spef
-	$(MAKE) scan-flush stage-balance-final FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
+	$(MAKE) scan-flush FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
 	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; \
 		echo $$? > build/signoff/full.status
-	$(MAKE) views LAYOUT=$(ECO_VARIANT)
+	$(MAKE) views reports LAYOUT=$(ECO_VARIANT)
 	exit $$(cat build/signoff/full.status)
 
 clean-flow:
@@ -164,9 +195,83 @@ mutants:
 fourstate:
 	scripts/fourstate_reset
 
+# Every run of the testbench again, with the clock-gate checks bound into the lanes and the window
+GATE_BENCH = build/gates/verilator/snowcap_mrf_tb
+GATE_RUNS = workload gapless depths early_index edges config skip reset_core reset_cfg reset_both
+GATE_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+	tb/snowcap_gate_checks.sv tb/snowcap_mrf_monitor.sv tb/snowcap_mrf_tb.sv
+
+.PHONY: gate-checks
+
+gate-checks:
+	mkdir -p build/gates
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(NUM_CORES) \
+		--top-module snowcap_mrf_tb -Mdir build/gates/verilator -o snowcap_mrf_tb $(GATE_SOURCES) > build/gates/build.log
+	for run in $(GATE_RUNS); do \
+		$(GATE_BENCH) +test=$$run +period_ns=0.889 > build/gates/$$run.log 2>&1; \
+		echo "run $$run: $$(grep -h 'BENCH' build/gates/$$run.log | tail -1)"; \
+		grep -q "^BENCH PASS" build/gates/$$run.log && ! grep -q "BENCH FAIL" build/gates/$$run.log \
+			&& [ $$(grep -c "^gate check:" build/gates/$$run.log) -ge 12 ] || exit 1; \
+	done
+	grep -h "^gate check:" build/gates/workload.log
+
 early: place
-	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-test: model vectors-check lane-test bench mutants fourstate
+TESTS = model lane-test bench gate-checks mutants fourstate
 
-ci: test early
+test: vectors-check $(TESTS)
+
+# CI shares NUM_CORES out by phase: the tests beside synthesis and floorplan, global placement on every core, then the
+# placement checks beside the early check. vectors-check rewrites sources that synthesis and the benches read, so it
+# runs first and alone.
+.PHONY: ci-floorplan ci-test ci-global-place ci-place ci-early
+
+CI_LOGS = build/ci
+ci_cores = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
+CI_FLOW_CORES = $(call ci_cores,$(NUM_CORES) / 2)
+CI_TEST_CORES = $(call ci_cores,$(NUM_CORES) - $(NUM_CORES) / 2)
+CI_EARLY_CORES = $(call ci_cores,$(NUM_CORES) - 2)
+
+# Run one step into its own log, and print the end of the log when the step fails
+ci_step = start=$$(date +%s); echo "ci: $(1) started at $$(date -u +%T)"; \
+	if $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+		echo "$(1) passed" >> $(CI_LOGS)/results; \
+		echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "$(1) failed" >> $(CI_LOGS)/results; \
+		echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_LOGS)/$(1).log follows"; \
+		tail -n 40 $(CI_LOGS)/$(1).log | sed "s|^|$(1): |"; \
+		exit 1; \
+	fi
+
+# Run two lanes at once, and fail when either fails
+ci_lanes = $(MAKE) --no-print-directory $(1) & first=$$!; $(MAKE) --no-print-directory $(2); second=$$?; \
+	wait $$first && [ $$second -eq 0 ]
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
+	@$(call ci_step,vectors-check,vectors-check)
+	@$(call ci_lanes,ci-floorplan,ci-test)
+	@$(call ci_step,global-place,ci-global-place)
+	@$(call ci_lanes,ci-place,ci-early)
+	@echo "ci: every step passed in $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, logs in $(CI_LOGS)"
+	@echo "ci: $$(grep -c passed $(CI_LOGS)/results) passed, 0 failed"
+
+ci-floorplan:
+	@$(call ci_step,floorplan,floorplan NUM_CORES=$(CI_FLOW_CORES))
+
+ci-test:
+	@for step in $(TESTS); do \
+		$(call ci_step,$$step,$$step NUM_CORES=$(CI_TEST_CORES) SIGNOFF="$(SIGNOFF) -j $(CI_TEST_CORES)"); \
+	done
+
+ci-global-place:
+	$(ORFS) 3_3_place_gp
+
+ci-place:
+	@$(call ci_step,place,-o floorplan place NUM_CORES=2)
+
+ci-early:
+	@$(call ci_step,early,-o place early NUM_CORES=$(CI_EARLY_CORES))

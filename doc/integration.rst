@@ -1,70 +1,364 @@
 Integration notes
 =================
 
-SNOWCAP-MRF is delivered as a hard macro with GDS, LEF, Liberty at SS and FF, the final netlist, SPEF and the SDC of each
-mode. This page lists what the parent must provide around it.
+SNOWCAP-MRF is a flat ASAP7 hard macro, 179.010 um wide and 119.340 um high. Each reconstruction core places one copy
+beside its data-term engine. The west edge faces the volume DMA and the update scheduler, the east edge faces the
+data-term engine, and the south edge takes configuration, clocks, resets and scan. The north edge has no pins. The
+ports, registers and protocols are specified in :doc:`interface`, and the clocking and floorplan in :doc:`spec`.
 
-Placement and pins
-------------------
+Pins
+----
+
+Signal pins sit on the die edge, each a 0.24 um by 0.024 um shape on M4 (west and east) or M5 (south). Positions are pin
+centres in um from the south-west corner of the die, along y on the west and east edges and along x on the south edge.
+Each group runs from the first position to the last in the order given, and bus bits run from bit 0 upward.
+
+.. list-table:: Signal pins in run ``full3``
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Layer
+     - First
+     - Last
+     - Order
+   * - Slice load
+     - West
+     - M4
+     - 45.324
+     - 65.820
+     - ``sl_data[0]`` to ``sl_data[63]``, ``sl_ready``, ``sl_valid``
+   * - Voxel issue
+     - West
+     - M4
+     - 66.156
+     - 74.028
+     - ``vi_index[0]`` to ``vi_index[23]``, ``vi_ready``, ``vi_valid``
+   * - Results
+     - East
+     - M4
+     - 3.708
+     - 115.644
+     - ``res_curvature[0]`` to ``res_curvature[31]``, ``res_influence[0]`` to ``res_influence[31]``,
+       ``res_potential[0]`` to ``res_potential[31]``, ``res_tag[0]`` to ``res_tag[7]``, ``res_valid``
+   * - Scan inputs
+     - South
+     - M5
+     - 61.260
+     - 71.820
+     - ``scan_in[0]`` to ``scan_in[8]``, ``scan_en``
+   * - Configuration inputs
+     - South
+     - M5
+     - 73.020
+     - 121.212
+     - ``cfg_addr[0]`` to ``cfg_addr[7]``, ``cfg_req``, ``cfg_wdata[0]`` to ``cfg_wdata[31]``, ``cfg_write``
+   * - Clocks and resets
+     - South
+     - M5
+     - 122.364
+     - 125.916
+     - ``rst_cfg_n``, ``clk_cfg`` (123.564), ``clk_core`` (124.716), ``rst_core_n``
+   * - Configuration outputs
+     - South
+     - M5
+     - 127.068
+     - 164.700
+     - ``cfg_ack``, ``cfg_rdata[0]`` to ``cfg_rdata[31]``
+   * - Scan outputs
+     - South
+     - M5
+     - 165.852
+     - 175.260
+     - ``scan_out[0]`` to ``scan_out[8]``
+
+The abstract blocks M1 to M8 over the whole macro, and no signal of yours may cross it. M9 carries only the block's
+supply pins, which are described under Power.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Neighbour in the core
-   * - West
-     - ``sl_*``, ``vi_*``
-     - Volume DMA and update scheduler
-   * - East
-     - ``res_*``
-     - Data-term engine
-   * - South
-     - ``cfg_*``, ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``, ``scan_*``
-     - Configuration bus, clock and reset distribution, scan controller
+   * - Port
+     - Functional mode
+     - Scan shift
+   * - ``clk_core``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+   * - ``clk_cfg``
+     - 10 ns
+     - 10 ns
 
-Signal pins are on the routing layers up to M7. The supply pins ``VDD`` and ``VSS`` are on M9. The parent routes no signal
-over the macro on M1 to M7.
+The two clocks are asynchronous. The crossings between them are synchronized inside the block, and your constraints
+should declare the clocks asynchronous.
 
-Timing
+Your tree must reach the block's port registers at the same time as your own registers that exchange data with them, or
+the port budgets below no longer hold. Treat each clock pin as a sink with the mean late arrival of the table as its
+insertion delay, and balance your tree to that. The figures are latencies from the clock pin on the extracted parasitics
+of sign-off, with the 5% derate. Late arrivals launch setup paths and early arrivals capture hold paths. Skew is the
+spread of the late arrivals.
+
+.. list-table:: Clock arrival at the registers in run ``full3`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Late min
+     - Late mean
+     - Late max
+     - Skew
+     - Early min
+     - Early mean
+     - Early max
+   * - ``clk_core``
+     - SS
+     - 5,111
+     - 297.3
+     - 321.8
+     - 361.6
+     - 64.4
+     - 254.2
+     - 276.7
+     - 313.4
+   * - ``clk_cfg``
+     - SS
+     - 233
+     - 165.5
+     - 179.3
+     - 188.0
+     - 22.6
+     - 143.8
+     - 152.4
+     - 158.9
+   * - ``clk_core``
+     - FF
+     - 5,111
+     - 165.6
+     - 181.6
+     - 204.4
+     - 38.8
+     - 142.9
+     - 157.4
+     - 180.3
+   * - ``clk_cfg``
+     - FF
+     - 233
+     - 94.0
+     - 100.3
+     - 105.4
+     - 11.4
+     - 82.3
+     - 86.3
+     - 90.1
+
+Port budgets
+------------
+
+Each budget is your share of the period, counted from the mean clock arrival at the block's port registers. An input
+delay is the latest time after that edge at which your data reaches the pin, and the block uses the rest of the period.
+An output delay is the time that your logic needs from the pin to the next edge. The minimum delay is 0 ps on all ports,
+and data at a pin must not change before the edge in either direction. The block meets these budgets with 27 ps of setup
+and 8 ps of hold uncertainty, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output. Drive each input at
+least as strongly and keep each output load at or below 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``sl_*``
+     - ``clk_core``
+     - 445 ps
+     - 445 ps
+   * - ``vi_*``
+     - ``clk_core``
+     - 355 ps
+     - 355 ps
+   * - ``res_*``
+     - ``clk_core``
+     -
+     - 355 ps
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``rst_core_n``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk_core``
+     - 355.6 ps
+     - 355.6 ps
+   * - ``rst_cfg_n``, ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_cfg``
+     - 4 ns
+     - 4 ns
+   * - Every port in scan shift
+     - the port's clock, and both for ``scan_en``
+     - 4 ns
+     - 4 ns
+
+The last three rows are 40% of the period of their clock.
+
+Resets
 ------
 
-The block's port budgets assume that the parent spends the rest of each period outside: 445 ps of the 889 ps period
-before ``sl_*`` inputs and after ``sl_ready``, 355 ps around ``vi_*`` and after ``res_*``, and 4.5 ns around ``cfg_*``.
-They count from the mean clock arrival at the block's port registers, which the Liberty views include as the clock pin's
-insertion delay. Drive each input with at least a ``BUFx2_ASAP7_75t_R`` and keep each output load at or below 10 fF, or
-add a buffer.
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous to both clocks, and each is synchronized inside its own
+domain. Hold each reset low for at least 48 ``clk_core`` cycles and at least 4 ``clk_cfg`` cycles, whichever is longer,
+with both clocks running. At the functional clocks that is 42.7 ns, and with both clocks at 10 ns it is 480 ns.
 
-``clk_cfg`` is asynchronous to ``clk_core``. Do not time paths between them in the parent: the block synchronizes every
-crossing inside.
+At power-up, start both clocks, assert both resets for the minimum length and release them in any order. The weight
+table is not cleared by either reset and powers up unknown. Load each weight set that you use through the configuration
+port, and write the parameters that differ from their reset values. Then start the slice stream at slice 0 of pass 0
+and the index stream.
+
+Either reset can also be asserted alone, at any time and in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - What your logic does afterwards
+   * - ``rst_core_n``
+     - Voxels in flight are lost without a result. Parameter registers return to their reset values and
+       ``CFG_STATUS.CORE_RESET`` is set. The weight table keeps its contents.
+     - Restart the slice stream at slice 0 of pass 0 and the index order from its start. Write the parameters again if
+       they differ from their reset values.
+   * - ``rst_cfg_n``
+     - The configuration port returns to idle. Core traffic goes on.
+     - Lower ``cfg_req`` before the next request, because a request is taken only after ``cfg_req`` has been seen low.
+       A request in progress may complete in the core without an acknowledge.
+
+No port accepts a transfer while the logic behind it is in reset. ``sl_ready`` and ``vi_ready`` fall within four
+``clk_core`` cycles of the fall of ``rst_core_n``, and ``cfg_ack`` stays low while either domain is in reset.
 
 Power
 -----
 
-The static IR-drop limit is 3% of the supply at the cells. The block's grid is designed for 2% from its M9 pins to its
-cells, so the parent grid must deliver the supply to the block's M9 pins within 1%.
+The supply pins ``VDD`` and ``VSS`` are vertical stripes on M9 that run the height of the core. Your grid connects to
+them on M9.
+
+.. list-table:: Supply pins and power in run ``full3``
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``VDD``
+     - 16 shapes on M9, 1.6 um wide, 10.8 um apart, left edges at x = 8.76 to 170.76 um
+   * - ``VSS``
+     - 16 shapes on M9, 1.6 um wide, 10.8 um apart, left edges at x = 6.76 to 168.76 um
+   * - Extent of every stripe
+     - y = 2.151 to 117.189 um
+   * - Power in the IR-drop analysis
+     - 60.1 mW (estimate)
+   * - Static IR drop from the M9 pins to the cells
+     - 1.40% (estimate)
+
+The limit on static IR drop is 3% of the supply on each rail, at the cells. The block's grid is designed for 2% from
+its M9 pins, which leaves 1% to your grid. Your grid must therefore deliver the supply to the block's M9 pins within 1%
+on each rail.
 
 Scan
 ----
 
 Nine chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by
-``clk_cfg``. Shift at 10 ns on both clocks with ``scan_en`` high. Each scan flop drives the next one from its inverted
-output, so a chain with an odd number of flops delivers its data inverted.
+``clk_cfg``. To shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` high, which puts every scan flop on its
+scan input and opens every clock gate. In the functional mode ``scan_en`` must be held low.
+
+Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
+delivers its data inverted at ``scan_out``.
+
+.. list-table:: Scan chains in run ``full3``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - At ``scan_out``
+   * - 0 to 6
+     - ``clk_core``
+     - 639
+     - inverted
+   * - 7
+     - ``clk_core``
+     - 638
+     - true
+   * - 8
+     - ``clk_cfg``
+     - 233
+     - inverted
+
+The chains are stitched by location after placement, and their lengths and order belong to one layout. The flow lists
+the flops of each chain in order in ``build/flow/reports/asap7/snowcap_mrf/base/scan_chains.txt``.
+
+SRAM estimates
+--------------
+
+The SRAM macros (``fakeram_256x64`` and ``fakeram7_128x64``) have a typical timing view only, and the same view is used
+at SS and at FF. The block's constraints therefore derate the SRAMs by 10% early and late instead of 5%. Every figure on
+a path through an SRAM is an estimate, and so is any Liberty arc that passes through an SRAM. The comment of each
+Liberty model says so. The power and IR-drop figures are estimates as well, because the analysis takes 4.0 mW for each
+slice SRAM and 2.5 mW for the weight SRAM.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the layout that ``LAYOUT`` names (default ``base``, or ``LAYOUT=base_eco`` for the
+layout after the ECO) in ``build/views/<layout>/``. ``make signoff`` builds them too, for the ECO's layout in
+``build/views/base_eco/``, whatever the verdict of sign-off. The Liberty models, the mode constraints and the SPEF rest
+on the extracted parasitics of the layout at SS and FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Flops each (runs ``full2`` and ``full3``)
-     - Clock
-   * - 0 to 6
-     - 639
-     - ``clk_core``
-   * - 7
-     - 638
-     - ``clk_core``
-   * - 8
-     - 233
-     - ``clk_cfg``
+   * - File
+     - Contents
+   * - ``snowcap_mrf.gds``
+     - Layout
+   * - ``snowcap_mrf.lef``
+     - Abstract: outline, signal pins, supply pins on M9, obstructions on M1 to M8
+   * - ``snowcap_mrf_slow.lib``, ``snowcap_mrf_fast.lib``
+     - Liberty timing models at SS and FF in the functional mode
+   * - ``snowcap_mrf_func_slow.sdc``, ``snowcap_mrf_func_fast.sdc``, ``snowcap_mrf_shift_slow.sdc``,
+       ``snowcap_mrf_shift_fast.sdc``
+     - Constraints of each mode at each corner, with every port delay resolved to a number
+   * - ``snowcap_mrf.v``
+     - Final netlist
+   * - ``snowcap_mrf_slow.spef``, ``snowcap_mrf_fast.spef``
+     - Extracted parasitics at SS and FF
+   * - ``snowcap_mrf_views.txt``
+     - Record of the build: read-back verdicts, files, the port timing of each model against the netlist, and the
+       clock arrivals used to resolve the constraints
+   * - ``check/``
+     - Tables and verdicts of the read-back
 
-The lengths follow the placement and are given again with each release.
+In the mode constraints each port delay is the budget plus the late clock arrival (for ``-max``) or the early one (for
+``-min``) at one port register near the mean, for an input, and the budget less that arrival for an output. The delays
+therefore count from the edge at the block's clock pin, and the files refer to no pin inside the block. The Liberty arcs
+count from the clock pin as well, so both already contain the block's insertion delay.
+
+Each view is read back in a fresh session before ``make views`` finishes, and a failed read-back fails the target. The
+abstract is checked against the layout for its outline and for the side and layer of every pin. Each Liberty model must
+have the abstract's ports, setup and hold arcs on every input and a clock-to-output arc on every output, and it is timed
+in a parent that instantiates the block. The netlist is linked with the cell and SRAM libraries of each corner, the SPEF
+must annotate every driver, and its port slacks under the resolved constraints must agree with those under the block's
+own constraints within 0.05 ps.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The Liberty models cover the functional mode only. ``scan_en`` is left free in them, so that its setup and hold arcs
+  are present, and your functional constraints hold it at 0. To time scan shift, use the netlist with the SPEF and the
+  ``shift`` constraints.
+* The Liberty models hold timing only, with no power data.
+* The models are written without input drivers, so your tools time your own driver on each input.
+* The arcs already carry the block's derates. Do not derate the block instance again.
+* The model takes launch and capture clock from one timing, so the 5% derate between them is lost at the input checks.
+  Each output arc has one table, the late one, which hold uses as well. The models therefore read the ports better than
+  the netlist does, and the record gives the difference at each corner. Sign off the boundary on the netlist with the
+  SPEF.
+* The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
+* The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).

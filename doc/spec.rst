@@ -56,8 +56,9 @@ Sizing
 ~~~~~~
 
 ``LANES`` sets the number of potential lanes, from 1 to 4, and is chosen at the first synthesis to come nearest the planned
-50,000 cells. The trial synthesis counted 97,911 cells at two lanes, of which each lane took about 42,000, so ``LANES`` is 1
-(about 56,000 cells at one lane). The issue interval is ``I = ceil(26 / LANES)`` cycles, 26 at one lane, so the block
+50,000 cells. The trial synthesis counted 97,911 cells at two lanes, of which each lane took about 42,000, so ``LANES`` is 1.
+The planned size is therefore about 64,000 cells: the frozen RTL synthesizes to 63,921 cells, and run ``full3`` placed
+70,067 with taps, scan, the clock tree and the repair buffers. The issue interval is ``I = ceil(26 / LANES)`` cycles, 26 at one lane, so the block
 returns one result every 23.1 ns. The run records in ``runs/`` give the cell count of each unit.
 
 Slice window
@@ -168,6 +169,54 @@ The design has full scan. Synthesis maps flops to ``DFFHQNx1`` to ``DFFHQNx3``, 
 the floorplan. Nine chains are stitched by location after global placement, chains 0 to 7 on ``clk_core`` and chain 8 on
 ``clk_cfg``. No chain mixes domains or ends on a synchronizer's first stage. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the stitch connects them.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter on the south edge on M5, ``clk_cfg`` at x = 123.6 um and ``clk_core`` at x = 124.7 um, between the
+configuration inputs and outputs. The tree builder builds each tree from its port with one buffer, ``BUFx12_ASAP7_75t_L``
+(LVT, the first threshold voltage of the flow), and chooses the sink clustering itself. On ``clk_core`` it takes groups of
+up to 10 sinks within 50 um and builds an H-tree over the sink region. The root net of each tree and the net below it get the tree
+builder's non-default rule of wider spacing, and the other clock nets (605 of 687 in run ``full3``) route with the
+default rule on M2 to M7. Placement and repair estimate every clock wire on M5, whose
+resistance is about a third of the platform's default for clock nets.
+
+The clock gates stand beside the registers that they clock, where the placer puts them. Each gate is a sink of its
+clock's top-level tree, and the tree builder builds a subtree of its own below it. Ungated registers hang on the
+top-level tree directly. The gated branches are balanced against the ungated ones only as closely as the tree builder
+does it, which sets most of the skew.
+
+The SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder does not put the five
+SRAMs on a macro tree of their own. After the tree is built, each SRAM clock pin gets a ``BUFx12_ASAP7_75t_L`` of its own,
+placed in the open row in front of the SRAM's pin edge and fed from the branch net that drives the nearest leaf buffer
+of the register tree. The SRAM clock then arrives together with the registers of that leaf. It must not arrive later:
+the SRAM inputs need 50 ps of hold against about 41 ps of clock-to-output of the scan flops, and every picosecond of SRAM
+clock delay adds a picosecond of hold buffering on about 370 inputs. It need not arrive earlier either, because the read
+paths, which start with the SRAM's 218 ps clock-to-output, had about 390 ps of setup slack at SS in run ``full3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design value at SS
+     - Design value at FF
+   * - Insertion delay at the registers of ``clk_core``
+     - 270 to 350 ps
+     - 150 to 200 ps
+   * - Skew at the registers of ``clk_core``
+     - 70 ps at most
+     - 45 ps at most
+   * - SRAM clock against the mean of the ``clk_core`` registers
+     - 30 ps early to 10 ps late
+     - 20 ps early to 5 ps late
+   * - Clock pin slew after the tree (placement estimate)
+     - 50 ps at most, for sign-off's 60 ps at TT
+     -
+
+After the tree is built, the driver of any clock net with a pin over 50 ps at SS is replaced by the next larger buffer
+(``flow/clock_slew.tcl``). The timing ECO repeats that at 66 ps on the extracted parasitics. ``scripts/clock_report.tcl``
+measures insertion delay, skew and the SRAM offsets on the routed database, and the run records in ``runs/`` give its
+figures.
 
 Constraints by mode
 -------------------
@@ -293,7 +342,9 @@ on the west side.
    * - Accumulator and results
      - East edge, ``res_`` pins on the east edge
    * - Configuration unit
-     - South edge, with the ``cfg_``, clock, reset and scan pins
+     - Between the south-edge pins and the lane. The ``cfg_``, clock, reset and scan pins are on the south edge, east of
+       the slice SRAMs. No region holds the unit, and the placer puts its register file in the lower middle of the lane
+       area, because the parameter copies that it writes are read across the lane and by the weight table.
 
 Each macro has a halo and a partial placement blockage in front of its pin edge, so the channel mouths keep routing tracks.
 One cell row in front of each pin edge stays open for the hold buffers that the SRAM inputs need at FF. The SRAMs need 50 ps

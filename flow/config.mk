@@ -7,7 +7,10 @@ FLOW_DIR = $(PROJECT_ROOT)/flow
 
 # Sources and constraints
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/design.json))
+# Expand the file list once: every parse of the flow's Makefile reads it about thirty times
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/design.json))
+endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Libraries

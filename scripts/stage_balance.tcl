@@ -2,31 +2,69 @@
 
 # Every register stage of a potential lane must end within 20% of the clock period of zero setup slack. Stage k of a
 # lane is every register whose name ends in _s<k>, plus bit k of the valid, first and last shift registers.
-# Run inside the flow's environment: make stage-balance BALANCE_ODB=... [BALANCE_SPEF=...]
+# Run inside the flow's environment: make stage-balance BALANCE_ODB=... [BALANCE_SPEF=...] [BALANCE_REPORT=...]
 
 set database $::env(BALANCE_ODB)
 set period_ps 889.0
 set window_ps [expr {0.2 * $period_ps}]
 set failures 0
+set report_lines {}
+
+# Print a line and keep it for the report file
+proc note {text} {
+    puts $text
+    lappend ::report_lines $text
+}
+
+# Write the report file, if one is asked for
+proc write_report {} {
+    if {![info exists ::env(BALANCE_REPORT)] || $::env(BALANCE_REPORT) eq ""} {
+        return
+    }
+    file mkdir [file dirname $::env(BALANCE_REPORT)]
+    set stream [open $::env(BALANCE_REPORT) w]
+    puts $stream [join $::report_lines "\n"]
+    close $stream
+    puts "stage_balance: wrote $::env(BALANCE_REPORT)"
+}
+
+# Remove the report of an earlier run
+if {[info exists ::env(BALANCE_REPORT)] && $::env(BALANCE_REPORT) ne ""} {
+    file delete -force $::env(BALANCE_REPORT)
+}
 
 # Read the design at the slow corner
+# The slow corner is loaded alone, so that every slack and clock latency belongs to SS.
+set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {![file exists $database]} {
     puts "stage_balance: FAIL, $database does not exist"
     exit 1
 }
+set spef ""
+if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
+    set spef $::env(BALANCE_SPEF)
+    if {![file exists $spef]} {
+        puts "stage_balance: FAIL, $spef does not exist"
+        exit 1
+    }
+}
 read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Propagate the clocks once the tree exists, which the tree builder's buffers (clkbuf_) show
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
-    read_spef $::env(BALANCE_SPEF)
-    set source "extracted parasitics"
+if {$spef ne ""} {
+    read_spef $spef
+    set source "extracted parasitics [file tail $spef]"
 } else {
     estimate_parasitics -placement
     set source "placement estimates"
 }
-puts "stage_balance: [file tail $database], $source, window $window_ps ps"
+note "stage_balance: [file tail $database], $source, $clocks, SS, window 0 to $window_ps ps of setup slack"
 
 # Group lane registers by lane and stage
 set worst [dict create]
@@ -52,7 +90,7 @@ foreach cell [all_registers -cells] {
         incr parameters
         continue
     } else {
-        puts "stage_balance: FAIL, $name belongs to no stage"
+        note "stage_balance: FAIL, $name belongs to no stage"
         incr failures
         continue
     }
@@ -79,7 +117,7 @@ foreach cell [all_registers -cells] {
             incr tied
             continue
         }
-        puts "stage_balance: FAIL, $name has no timed data input"
+        note "stage_balance: FAIL, $name has no timed data input"
         incr failures
         continue
     }
@@ -89,12 +127,13 @@ foreach cell [all_registers -cells] {
     }
 }
 if {$registers == 0} {
-    puts "stage_balance: FAIL, no lane stage register found"
+    note "stage_balance: FAIL, no lane stage register found"
+    write_report
     exit 1
 }
 
 # Report each stage against the window
-puts [format "%-5s %-6s %10s  %-6s %s" lane stage "slack ps" result "worst register"]
+note [format "%-5s %-6s %10s  %-12s %-6s %s" lane stage "slack ps" "limit ps" result "worst register"]
 foreach key [lsort -command {apply {{a b} {
         set order [expr {[lindex $a 0] - [lindex $b 0]}]
         expr {$order != 0 ? $order : [lindex $a 1] - [lindex $b 1]}}}} [dict keys $worst]] {
@@ -105,13 +144,15 @@ foreach key [lsort -command {apply {{a b} {
         set result FAIL
         incr failures
     }
-    puts [format "%-5s %-6s %10.1f  %-6s %s" {*}$key $slack_ps $result $name]
+    note [format "%-5s %-6s %10.1f  %-12s %-6s %s" {*}$key $slack_ps "0 to $window_ps" $result $name]
 }
 
-puts "stage_balance: $tied registers have a tied data input, $parameters parameter registers are not judged"
+note "stage_balance: $tied registers have a tied data input, $parameters parameter registers are not judged"
 if {$failures} {
-    puts "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
+    note "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
+    write_report
     exit 1
 }
-puts "stage_balance: PASS, $registers registers in [dict size $worst] stages, $tied with a tied input"
+note "stage_balance: PASS, $registers registers in [dict size $worst] stages, $tied with a tied input"
+write_report
 exit 0
