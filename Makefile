@@ -128,14 +128,36 @@ eco: final
 	scripts/check_floorplan $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
 	scripts/layout_picture $(ECO_RESULTS)/6_final.odb build/pictures/$(ECO_VARIANT).png
 
-# Liberty views at SS and FF, each in a session of its own, the abstract LEF, the GDS and the netlist, of the layout
-# that LAYOUT names
+# Hand-off views of the layout that LAYOUT names, on sign-off's extraction of it: Liberty and the constraints of each
+# mode at SS and FF, each in a session of its own, the abstract, GDS, netlist and SPEF. Each view is then read back in
+# a fresh session, and the record is written from what the read-back found.
+VIEW_PARASITICS ?= $(PARASITICS)
+VIEW_ARGS = VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_DIR=$(abspath $(VIEWS))
+READBACK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_readback.tcl $(VIEW_ARGS)
+
 views: final
-	for corner in slow fast; do \
+	rm -rf $(VIEWS)
+	for pair in slow:SS fast:FF; do \
+		corner=$${pair%:*}; spef=$(abspath $(VIEW_PARASITICS))/$${pair#*:}.spef; \
 		$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef VIEW_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+			$(VIEW_ARGS) VIEW_SPEF=$$spef || exit 1; \
+		for mode in func shift; do \
+			$(ORFS) run CORNERS=$$corner VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+				RUN_LOG_NAME_STEM=views_$${mode}_$$corner $(VIEW_ARGS) VIEW_SPEF=$$spef || exit 1; \
+		done; \
+		cp $$spef $(VIEWS)/snowcap_mrf_$$corner.spef || exit 1; \
 	done
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef $(VIEWS)/
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS)/snowcap_mrf.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/snowcap_mrf.v
+	$(READBACK) VIEW_CHECK=lef RUN_LOG_NAME_STEM=views_readback_lef
+	for corner in slow fast; do \
+		$(READBACK) VIEW_CHECK=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_readback_$$corner || exit 1; \
+		for mode in func shift; do \
+			$(READBACK) VIEW_CHECK=netlist VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+				RUN_LOG_NAME_STEM=views_readback_$${mode}_$$corner || exit 1; \
+		done; \
+	done
+	tclsh scripts/views_record.tcl $(VIEWS)
 
 # Sign-off's own extraction of the routed layout at each corner, for the ECO
 EXTRACT = build/signoff/extract
