@@ -74,6 +74,7 @@ proc net_driver {net} {
 }
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
+set scan_buffers 0
 for {set index 0} {$index < 9} {incr index} {
     set port [$block findBTerm "scan_out\[$index\]"]
     set net [$port getNet]
@@ -99,6 +100,7 @@ for {set index 0} {$index < 9} {incr index} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "ECO: buffered scan_out\[$index\] with [$buffer getName]"
+    incr scan_buffers
 }
 # Split each net whose loads see slew above the limit less the margin, at either corner, with the extracted parasitics.
 # repair_design judges slew by its own wire estimates, and saw 1 of the 16 pins that sign-off put over 320 ps in run
@@ -178,9 +180,24 @@ proc split_slew_nets {limit_ps restore_ps} {
 
 # The cells' max_transition and sign-off's slew limit, in ps
 set slew_limit 320
+
+# Pass the routed database on unchanged when sign-off's extraction shows nothing to repair. Repairing to margins on
+# a clean layout only risks the routing: in run full4 five hold buffers for a hold slack of +6.4 ps left the router at
+# 290 violations after four passes.
+source $::env(CLOCK_SLEW_TCL)
+set violations [list setup [expr {[sta::worst_slack_cmd max] < 0}] hold [expr {[sta::worst_slack_cmd min] < 0}] \
+    slew [llength [slew_violators $slew_limit]] clock_slew [llength [clock_slew_violators $::env(ECO_CLOCK_SLEW_TARGET)]] \
+    scan_out $scan_buffers]
+puts "ECO: violations $violations"
+if {[lsearch -exact -not [lmap {name count} $violations {set count}] 0] < 0} {
+    puts "ECO: nothing to repair, so the routed database passes on unchanged"
+    file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
+    exit
+}
 set split [split_slew_nets [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] $slew_limit]
 puts "ECO: $split buffers split the nets over the slew target"
-source $::env(CLOCK_SLEW_TCL)
 puts "ECO: [upsize_clock_drivers $::env(ECO_CLOCK_SLEW_TARGET)] clock drivers upsized for clock pin slew"
 global_connect
 

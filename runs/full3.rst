@@ -66,7 +66,15 @@ cells and 48 nets. Detailed routing then stopped after 3 minutes::
     [ERROR DRT-1231] Pin g_lane\[0\].u_lane/u_exp2.c0_s7\[6\]$_DFF_P_/SE does not have access point
 
 ``3ebbd9c`` drops the wire of the net that the router names and routes again. With it (checkout at ``3ebbd9c``), the
-second attempt dropped ``net10194``, a scan enable branch, and routed past the point of the first stop. That run had not
-reached sign-off when these records were written.
+second attempt dropped ``net10194``, a scan enable branch, and routed past the point of the first stop. It ended with the
+session, still in the router's first pass, and never reached sign-off.
+
+The ECO was tried once more at ``d4c053c`` on 4 threads (``make -o final eco ECO_ROUTE=touched`` on sign-off's
+extraction), with the port paths held to the ECO's 8 ps margin instead of 25 ps: 2 clock drivers upsized, 5 hold
+buffers, 7 cells and 14 nets changed. The router stopped on the same pin, dropped ``net10194`` and routed again, and was
+stopped by hand after 110 minutes, still in its first pass with about 300 violations. The upsized ``clkbuf_leaf_38``
+is wider than the cell it replaced, and legalizing it beside the flop is the likely cause of the lost access point.
+The clock pin slew is therefore fixed in the tree instead (run ``full4``), where the router sees every cell from the
+start.
 
 .. image:: full3_final.png
