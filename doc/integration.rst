@@ -13,7 +13,7 @@ Signal pins sit on the die edge, each a 0.24 um by 0.024 um shape on M4 (west an
 centres in um from the south-west corner of the die, along y on the west and east edges and along x on the south edge.
 Each group runs from the first position to the last in the order given, and bus bits run from bit 0 upward.
 
-.. list-table:: Signal pins in run ``full3``
+.. list-table:: Signal pins in run ``full4``
    :header-rows: 1
 
    * - Group
@@ -100,7 +100,7 @@ insertion delay, and balance your tree to that. The figures are latencies from t
 of sign-off, with the 5% derate. Late arrivals launch setup paths and early arrivals capture hold paths. Skew is the
 spread of the late arrivals.
 
-.. list-table:: Clock arrival at the registers in run ``full3`` (ps)
+.. list-table:: Clock arrival at the registers in run ``full4`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -116,43 +116,43 @@ spread of the late arrivals.
    * - ``clk_core``
      - SS
      - 5,111
-     - 297.3
-     - 321.8
-     - 361.6
-     - 64.4
-     - 254.2
-     - 276.7
-     - 313.4
+     - 297.2
+     - 320.8
+     - 358.9
+     - 61.7
+     - 254.3
+     - 275.8
+     - 311.1
    * - ``clk_cfg``
      - SS
      - 233
      - 165.5
      - 179.3
-     - 188.0
-     - 22.6
+     - 187.7
+     - 22.2
      - 143.8
      - 152.4
-     - 158.9
+     - 158.6
    * - ``clk_core``
      - FF
      - 5,111
-     - 165.6
-     - 181.6
-     - 204.4
-     - 38.8
-     - 142.9
-     - 157.4
-     - 180.3
+     - 165.9
+     - 181.0
+     - 202.2
+     - 36.4
+     - 143.4
+     - 156.8
+     - 176.6
    * - ``clk_cfg``
      - FF
      - 233
      - 94.0
-     - 100.3
-     - 105.4
-     - 11.4
+     - 100.4
+     - 106.0
+     - 12.0
      - 82.3
      - 86.3
-     - 90.1
+     - 90.4
 
 Port budgets
 ------------
@@ -241,7 +241,7 @@ Power
 The supply pins ``VDD`` and ``VSS`` are vertical stripes on M9 that run the height of the core. Your grid connects to
 them on M9.
 
-.. list-table:: Supply pins and power in run ``full3``
+.. list-table:: Supply pins and power in run ``full4``
    :header-rows: 1
 
    * - Item
@@ -253,9 +253,9 @@ them on M9.
    * - Extent of every stripe
      - y = 2.151 to 117.189 um
    * - Power in the IR-drop analysis
-     - 60.1 mW (estimate)
+     - 60.15 mW (estimate)
    * - Static IR drop from the M9 pins to the cells
-     - 1.40% (estimate)
+     - 1.675% (estimate)
 
 The limit on static IR drop is 3% of the supply on each rail, at the cells. The block's grid is designed for 2% from
 its M9 pins, which leaves 1% to your grid. Your grid must therefore deliver the supply to the block's M9 pins within 1%
@@ -271,7 +271,7 @@ scan input and opens every clock gate. In the functional mode ``scan_en`` must b
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains in run ``full3``
+.. list-table:: Scan chains in run ``full4``
    :header-rows: 1
 
    * - Chains

@@ -189,10 +189,14 @@ does it, which sets most of the skew.
 The SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder does not put the five
 SRAMs on a macro tree of their own. After the tree is built, each SRAM clock pin gets a ``BUFx12_ASAP7_75t_L`` of its own,
 placed in the open row in front of the SRAM's pin edge and fed from the branch net that drives the nearest leaf buffer
-of the register tree. The SRAM clock then arrives together with the registers of that leaf. It must not arrive later:
-the SRAM inputs need 50 ps of hold against about 41 ps of clock-to-output of the scan flops, and every picosecond of SRAM
-clock delay adds a picosecond of hold buffering on about 370 inputs. It need not arrive earlier either, because the read
-paths, which start with the SRAM's 218 ps clock-to-output, had about 390 ps of setup slack at SS in run ``full3``.
+of the register tree. The SRAM clock then arrives with the ungated registers of its branch, one buffer after the
+branch, and must not arrive much later: the SRAM inputs need 50 ps of hold against about 41 ps of clock-to-output of the
+scan flops, and every picosecond of SRAM clock delay adds a picosecond of hold buffering on about 370 inputs. It need
+not arrive earlier either, because the read paths, which start with the SRAM's 218 ps clock-to-output, had about
+390 ps of setup slack at SS in run ``full3``. Note that the ungated registers arrive about 11 ps after the mean of all
+registers at SS, because the gated branches are shorter.
+
+Arrivals below are late arrivals with the 5% derate, on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -200,15 +204,15 @@ paths, which start with the SRAM's 218 ps clock-to-output, had about 390 ps of s
    * - Item
      - Design value at SS
      - Design value at FF
-   * - Insertion delay at the registers of ``clk_core``
-     - 270 to 350 ps
-     - 150 to 200 ps
+   * - Mean insertion delay at the registers of ``clk_core``
+     - 300 to 340 ps
+     - 165 to 200 ps
    * - Skew at the registers of ``clk_core``
      - 70 ps at most
      - 45 ps at most
-   * - SRAM clock against the mean of the ``clk_core`` registers
-     - 30 ps early to 10 ps late
-     - 20 ps early to 5 ps late
+   * - SRAM clock against the mean of the ungated ``clk_core`` registers
+     - 0 to 15 ps late
+     - 0 to 10 ps late
    * - Clock pin slew after the tree (placement estimate)
      - 50 ps at most, for sign-off's 60 ps at TT
      -

@@ -150,6 +150,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,921 (70,067 placed)
      - 174.7 x 115.0 um core, 59.3%
+   * - ``full4``
+     - ``2555da6``, SRAM clock buffers; sign-off of the routed layout at ``85aac3f``
+     - GDS, whole sign-off run; the ECO stopped
+     - +17.99
+     - 0
+     - +6.40
+     - none
+     - 0
+     - 63,921 (70,034 placed)
+     - 174.7 x 115.0 um core, 59.2%
 
 Records:
 
@@ -167,3 +177,5 @@ Records:
    full2_eco
    full2_eco2
    full3
+   full4
+   full4_views

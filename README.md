@@ -5,61 +5,67 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/full3_final.png)
+![Routed layout](runs/full4_final.png)
 
-The picture shows the routed design of run `full3`: slice SRAMs on the west, the weight SRAM on the east, the lane in
+The picture shows the routed design of run `full4`: slice SRAMs on the west, the weight SRAM on the east, the lane in
 green, the window and slice logic in orange and the configuration unit in purple. The white strips in front of the
 SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
 
-**Status: not signed off.** Run `full3` is one `make signoff` on a clean clone of `88fbdf7`, routed to GDS at 889 ps.
-Its whole sign-off run, in both modes and at SS, TT and FF, passed 26 checks and failed two. Setup and hold were met
-everywhere; the slack check failed only because `signoff/pending` still listed the hold miss of `full2`, and that row
-is gone. The real miss is the slew at one clock pin at TT: 60.53 ps, against a limit of 60 ps. It is listed in
-`signoff/pending`. The scripted ECO (`make signoff-eco ECO_ROUTE=touched`) upsizes the driver of that leaf, and has not
-yet been through sign-off. The RTL is frozen at `d5c053c`, with the outline below (see [runs](runs/runs.rst)).
+**Status: SIGNOFF PASS on the routed layout of run `full4`; release 1.0 not yet made.** Run `full4` routed the design at `2555da6` with each SRAM clock pin on a buffer of its own,
+which removed `full3`'s clock slew miss at its cause (worst clock pin 31.99 ps at TT, limit 60 ps). Its `make signoff`
+reached the GDS and sign-off's extraction, but the ECO that followed did not converge in routing and was stopped. The
+routed layout needed no repair, so the ECO now passes a layout with no violation on unchanged (`85aac3f`), and the
+layout was signed off on its own (see [runs/full4.rst](runs/full4.rst)). A single clean `make signoff` with the new ECO
+rule, and the release run (`signoff run ... --release`), have not been run yet. The RTL is frozen at `d5c053c`.
 
 ## Targets and measured results
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off of `full3` |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload`, sign-off of `full3` |
-| Latency at most 43 + interval (69 at one lane), constant | 59 cycles, constant on every voxel | every bench run, sign-off of `full3` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,067 placed | `full3` ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +13.47 ps (TT +190.9 ps, FF +253.9 ps), TNS 0 | sign-off of `full3` |
-| Hold at SS, TT and FF | +5.75 ps at FF, +11.1 ps at TT, +23.2 ps at SS | sign-off of `full3` |
-| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 34.5 to 85.1 ps | `make signoff` (stage-balance-final) of `full3` |
-| SLVT at most 25% of cells | 21.5% | `scripts/slvt_share` on `full3` |
-| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um, core 174.690 x 115.020 um | `scripts/utilization` on `full3` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 20.2 ps, clock skew 61.8 ps | sign-off of `full3` |
-| Clock pin slew at most 60 ps at TT | **missed**: 60.53 ps on one of 5,344 pins (listed in `signoff/pending`) | sign-off of `full3` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 253,020 um; 0 router and 0 DRC violations | sign-off of `full3` |
-| Static IR drop at most 3% (grid designed for 2%) | 1.40% over 16 M9 pin shapes a net (estimate: typical SRAM views), at 60.1 mW | sign-off of `full3` |
-| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off of `full3` |
-| Mutants: 85% overall, 70% in control | 93.3% overall, 95.0% in control; survivors listed in doc/verification.rst | sign-off of `full3` |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, all flushed and read back | `make signoff` (scan-flush) of `full3` |
-| Electrical rules (slew 320 ps) | pass at SS, TT and FF; every scan output on a port buffer | sign-off of `full3` |
-| LVS | pass | sign-off of `full3` |
-| Locked limits | `signoff lock` passes; the sign-off run of `full3` compared them | sign-off of `full3` |
-| GDS, LEF, Liberty, netlist, SPEF | GDS, netlist and SPEF built; LEF and Liberty by `make views` (last run on `full1_eco2`'s layout) | `full3` |
+Figures are from sign-off of `full4`'s routed layout at `85aac3f` (`signoff run signoff/snowcap_mrf.toml -D layout=base
+--record`), unless the row names another source.
 
-Every open item stands in `signoff/pending`. Figures from sign-off that involve the SRAMs (timing, power, IR drop) are
-estimates, because the SRAM views are typical only. `runs/signoff.csv` holds the figures that the sign-off run of `full3`
-recorded (`--record`).
+| Target (specification) | Measured | Source |
+|---|---|---|
+| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
+| Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | `make latency-report` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,034 placed | `full4` ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | sign-off |
+| Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | sign-off |
+| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | `make stage-balance-final` |
+| SLVT at most 25% of cells | 21.6% | `scripts/slvt_share` |
+| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um (21,363 um2, aspect 1.500), core 174.690 x 115.020 um | `scripts/utilization`, sign-off goals |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 21.0 ps | sign-off |
+| Clock pin slew at most 60 ps at TT | 31.99 ps worst of 5,344 pins; clock skew 59.1 ps | sign-off |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,876 um; 0 router and 0 DRC violations | sign-off |
+| Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | sign-off |
+| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off |
+| Mutants: 85% overall, 70% in control | 93.3% overall, 95.0% in control; survivors listed in doc/verification.rst | sign-off |
+| Clock gating | every lane and window gate idle while its unit is, in all 10 runs | `make gate-checks` |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base` on `full4` |
+| Electrical rules (slew 320 ps) | pass at SS, TT and FF | sign-off |
+| LVS | pass | sign-off |
+| Locked limits | `signoff lock` passes | sign-off |
+| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session | `make views` on `full4`'s layout |
+
+Every open item stands in `signoff/pending`, which is empty. Figures from sign-off that involve the SRAMs (timing,
+power, IR drop) and the Liberty arcs through the SRAMs are estimates, because the SRAM views are typical only.
+`runs/signoff.csv` holds the figures that the sign-off of `full4` recorded (`--record`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, coverage and mutants, and the four-state reset check |
-| `make ci` | `make test`, then synthesis, floorplan and global placement with their checks, and `signoff run --early` on the placed database (the CI command) |
+| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks, coverage and mutants, and the four-state reset check |
+| `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement, and the placement checks beside `signoff run --early` on the placed database, each step logged in `build/ci` (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
 | `make final` | Clock tree, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
-| `make eco` | The scripted ECO on the routed database of `FLOW_VARIANT` (`flow/eco.tcl`): scan output buffers where a chain ends on a flop, fill under the placement blockages, slew repair, an upsized driver for each clock net with a pin over 66 ps at SS, setup and hold repair, the port hold margin, then either the grid rebuilt and every signal routed again (`ECO_ROUTE=all`, the default) or only the changed nets routed again (`ECO_ROUTE=touched`); `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` may name sign-off's extraction; written as the flow variant `base_eco` |
-| `make signoff` | Everything from a clean checkout to the GDS, the scan shift test, the stage balance on extracted parasitics, and `signoff run signoff/snowcap_mrf.toml` with every check (about 3 hours on 8 threads) |
-| `make signoff-eco` | `make eco`, then the same checks and sign-off run on the ECO's layout (`signoff run ... -D layout=base_eco`) |
-| `make views` | Liberty models at SS and FF, each in a session of its own, the abstract LEF, the GDS, the netlist and the SPEF of the layout that `LAYOUT` names (default `base`; `LAYOUT=base_eco` for the ECO) in `build/views/` |
+| `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`) |
+| `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `base_eco`. It passes the layout on unchanged when the extraction that `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name shows no violation; otherwise it buffers scan outputs, splits slew nets, upsizes clock drivers over 66 ps at SS, repairs setup and hold to the ECO's margins, and routes again either every signal (`ECO_ROUTE=all`) or the changed nets (`ECO_ROUTE=touched`) |
+| `make signoff` | Everything from a clean checkout: GDS, extraction, the ECO, the scan shift test, every sign-off check in both modes on the ECO's layout, then the views and reports (about 4 hours on 8 threads) |
+| `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): Liberty and the SDC of each mode at SS and FF, the abstract LEF, GDS, netlist and SPEF, each read back, and a record |
+| `make reports` | Stage balance and result latency into `build/views/LAYOUT/`, clock and worst-path reports into `build/reports/LAYOUT/` |
+| `make gate-checks` | Every bench run again with the clock-gate checks bound into the lanes and the window |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 
 The test command is `make ci`, run by `.ci/run`.
