@@ -52,6 +52,7 @@ set vt_wns_start [sta::worst_slack_cmd max]
 puts "vt_recover: $vt_start SLVT of $vt_cells cells ([format %.1f [expr {100.0 * $vt_start / $vt_cells}]]%), WNS [format %.1f [expr {$vt_wns_start * 1e12}]] ps"
 
 set vt_swapped 0
+set vt_nets [dict create]
 foreach margin $vt_margins {
     while {1} {
         set slvt [vt_slvt_instances]
@@ -83,10 +84,26 @@ foreach margin $vt_margins {
             }
             replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin] 0]
             incr vt_swapped
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set vt_nets [$net getName] 1
+                }
+            }
         }
-        estimate_parasitics -placement
+        # A twin has the same footprint and pins, so only the swapped cells' nets need their parasitics again. This
+        # gives the same swaps as estimating every net after each batch, in a third of the time (run full5's
+        # placement: every instance on the same master, 104 s against 302 s).
+        foreach name [dict keys $vt_nets] {
+            est::estimate_parasitic_net [sta::find_net $name]
+        }
+        set vt_nets [dict create]
     }
 }
+
+# The worst slack that the timer keeps between queries is not brought up to date by the per-net estimates (it read
+# -207.9 ps where the paths read -87.5 ps), so estimate every net once before reporting it.
+estimate_parasitics -placement
 
 set vt_end [llength [vt_slvt_instances]]
 set vt_wns_end [sta::worst_slack_cmd max]

@@ -59,7 +59,12 @@ ECO
 On sign-off's extraction of ``base`` the ECO read setup +17.99 ps and hold +6.40 ps. It upsized no clock driver and
 split no net, and added 5 hold buffers to reach its 8 ps margin (10 nets touched). The router then stayed at 294, 290
 and 290 violations in its first three passes, about 15 minutes each, and the run was stopped in the fourth. The
-violations are not near the five buffers alone, and were not analysed further. Because the layout needed no repair,
+first pass's violations were metal spacing on M1 (123) and M2 (167), spread over the block as the pass swept it (116
+at 30%, 162 at 60%, 236 at 80%), not only near the five buffers: the router's first pass takes up every guide again.
+The stock route of the same block (``5_2_route.log``) counted 11,165, 1,133 and 540 in its first three passes and 31
+in the fourth, the first pass of its wider search; the ECO was stopped at the start of that pass. A failure to
+converge is therefore not shown, and whether the fourth pass would have cleared the 290 was not run. Because the
+layout needed no repair,
 ``85aac3f`` makes the ECO pass the routed database on unchanged when sign-off's extraction shows no violation. On
 ``full4``'s layout it now prints ``ECO: violations setup 0 hold 0 slew 0 clock_slew 0 scan_out 0`` and copies the
 database through in 2 minutes. That path has not yet run inside a whole ``make signoff``.
@@ -224,8 +229,8 @@ Before and after
 Not run or unchecked
 --------------------
 
-- ``make signoff`` did not complete in one invocation: the ECO's router did not converge, and the rule that skips a
-  clean layout is not yet proven inside a whole run.
+- ``make signoff`` did not complete in one invocation: the ECO's router was stopped at the start of its fourth pass,
+  and the rule that skips a clean layout is not yet proven inside a whole run.
 - ``signoff run --release`` was not run.
 - TT clock arrivals were not reported by ``scripts/clock_report.tcl``, only sign-off's TT slew and slack.
 
