@@ -13,7 +13,7 @@ Signal pins sit on the die edge, each a 0.24 um by 0.024 um shape on M4 (west an
 centres in um from the south-west corner of the die, along y on the west and east edges and along x on the south edge.
 Each group runs from the first position to the last in the order given, and bus bits run from bit 0 upward.
 
-.. list-table:: Signal pins in run ``full4``
+.. list-table:: Signal pins in run ``full5`` (release 1.0)
    :header-rows: 1
 
    * - Group
@@ -100,7 +100,7 @@ insertion delay, and balance your tree to that. The figures are latencies from t
 of sign-off, with the 5% derate. Late arrivals launch setup paths and early arrivals capture hold paths. Skew is the
 spread of the late arrivals.
 
-.. list-table:: Clock arrival at the registers in run ``full4`` (ps)
+.. list-table:: Clock arrival at the registers in run ``full5``, release 1.0 (ps)
    :header-rows: 1
 
    * - Clock
@@ -241,7 +241,7 @@ Power
 The supply pins ``VDD`` and ``VSS`` are vertical stripes on M9 that run the height of the core. Your grid connects to
 them on M9.
 
-.. list-table:: Supply pins and power in run ``full4``
+.. list-table:: Supply pins and power in run ``full5`` (release 1.0)
    :header-rows: 1
 
    * - Item
@@ -271,7 +271,7 @@ scan input and opens every clock gate. In the functional mode ``scan_en`` must b
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains in run ``full4``
+.. list-table:: Scan chains in run ``full5`` (release 1.0)
    :header-rows: 1
 
    * - Chains

@@ -62,9 +62,11 @@ and 290 violations in its first three passes, about 15 minutes each, and the run
 first pass's violations were metal spacing on M1 (123) and M2 (167), spread over the block as the pass swept it (116
 at 30%, 162 at 60%, 236 at 80%), not only near the five buffers: the router's first pass takes up every guide again.
 The stock route of the same block (``5_2_route.log``) counted 11,165, 1,133 and 540 in its first three passes and 31
-in the fourth, the first pass of its wider search; the ECO was stopped at the start of that pass. A failure to
-converge is therefore not shown, and whether the fourth pass would have cleared the 290 was not run. Because the
-layout needed no repair,
+in the fourth, the first pass of its wider search; the ECO was stopped at the start of that pass. The same ECO was
+run again later on ``full4``'s layout and extraction, with the no-violation rule switched off in a scratch copy of
+``flow/eco.tcl`` and the router on 6 threads: it added the same 5 buffers, and its router counted 294, 290 and 290 and
+then 0 in the fourth pass, 53.5 minutes in all, with no antenna violation. The route converges; it was stopped too
+early. Because the layout needed no repair,
 ``85aac3f`` makes the ECO pass the routed database on unchanged when sign-off's extraction shows no violation. On
 ``full4``'s layout it now prints ``ECO: violations setup 0 hold 0 slew 0 clock_slew 0 scan_out 0`` and copies the
 database through in 2 minutes. That path has not yet run inside a whole ``make signoff``.
@@ -110,7 +112,7 @@ The scan shift test (``make scan-flush LAYOUT=base``) flushed all nine chains an
      - 21,363 um2, 1.500
    * - Coverage, mutants
      - 100% / 98.3%, 93.3% / 95.0%
-     - 100% / 98.3%, 93.3% / 95.0%
+     - 100% / 98.3%, 90.0% / 95.0%
 
 Clocks
 ------
@@ -230,7 +232,7 @@ Not run or unchecked
 --------------------
 
 - ``make signoff`` did not complete in one invocation: the ECO's router was stopped at the start of its fourth pass,
-  and the rule that skips a clean layout is not yet proven inside a whole run.
+  which in a later run of the same ECO cleared every violation. Run ``full5`` then completed it in one invocation.
 - ``signoff run --release`` was not run.
 - TT clock arrivals were not reported by ``scripts/clock_report.tcl``, only sign-off's TT slew and slack.
 

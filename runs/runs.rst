@@ -160,6 +160,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,921 (70,034 placed)
      - 174.7 x 115.0 um core, 59.2%
+   * - ``full5``
+     - ``5c052ee``, one ``make signoff`` on a clean clone; release 1.0
+     - GDS, whole sign-off run, views and reports; the release run
+     - +17.99
+     - 0
+     - +6.40
+     - none
+     - 0
+     - 63,921 (70,034 placed)
+     - 174.7 x 115.0 um core, 59.2%
 
 Records:
 
@@ -179,3 +189,4 @@ Records:
    full3
    full4
    full4_views
+   full5

@@ -5,30 +5,33 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/full4_final.png)
+![Routed layout](runs/full5_final.png)
 
-The picture shows the routed design of run `full4`: slice SRAMs on the west, the weight SRAM on the east, the lane in
-green, the window and slice logic in orange and the configuration unit in purple. The white strips in front of the
-SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
+The picture shows the routed design of run `full5`, the layout of release 1.0: slice SRAMs on the west, the weight
+SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit in purple. The
+white strips in front of the SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
 
-**Status: SIGNOFF PASS on the routed layout of run `full4`; release 1.0 not yet made.** Run `full4` routed the design at `2555da6` with each SRAM clock pin on a buffer of its own,
-which removed `full3`'s clock slew miss at its cause (worst clock pin 31.99 ps at TT, limit 60 ps). Its `make signoff`
-reached the GDS and sign-off's extraction, but the ECO that followed did not converge in routing and was stopped. The
-routed layout needed no repair, so the ECO now passes a layout with no violation on unchanged (`85aac3f`), and the
-layout was signed off on its own (see [runs/full4.rst](runs/full4.rst)). A single clean `make signoff` with the new ECO
-rule, and the release run (`signoff run ... --release`), have not been run yet. The RTL is frozen at `d5c053c`.
+**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is the commit that carries this line, and its layout is run `full5`:
+one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `5c052ee` with an empty `build/`. It built the
+GDS, passed sign-off's extraction, ran the ECO (which found nothing to repair and passed the routed database on
+unchanged), passed the scan shift test and sign-off of both modes (SIGNOFF PASS, 28 checks, `signoff/pending` empty),
+and built the hand-off views and reports. The release run, `signoff run signoff/snowcap_mrf.toml -D layout=base_eco
+--release -j 8 --out build/signoff/release` on the same build, passed with nothing open and every figure within 2% of
+`runs/signoff.csv` (`SIGNOFF PASS snowcap_mrf: 29 passed`). The routed database is byte for byte that of run
+`full4`. After `5c052ee` the flow changed only in SLVT recovery, which gives the same database on `full5`'s placement,
+and in comments (see [runs/full5.rst](runs/full5.rst)). The RTL is frozen at `d5c053c`.
 
 ## Targets and measured results
 
-Figures are from sign-off of `full4`'s routed layout at `85aac3f` (`signoff run signoff/snowcap_mrf.toml -D layout=base
---record`), unless the row names another source.
+Figures are from the sign-off step of `full5`'s `make signoff` at `5c052ee` (`signoff run signoff/snowcap_mrf.toml -D
+layout=base_eco -j 8 --record`), which the release run repeated, unless the row names another source.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off |
 | Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
 | Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | `make latency-report` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,034 placed | `full4` ([runs](runs/runs.rst)) |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,034 placed | `full5` ([runs](runs/runs.rst)) |
 | Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | sign-off |
 | Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | sign-off |
 | Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | `make stage-balance-final` |
@@ -39,17 +42,36 @@ Figures are from sign-off of `full4`'s routed layout at `85aac3f` (`signoff run 
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,876 um; 0 router and 0 DRC violations | sign-off |
 | Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | sign-off |
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off |
-| Mutants: 85% overall, 70% in control | 93.3% overall, 95.0% in control; survivors listed in doc/verification.rst | sign-off |
+| Mutants: 85% overall, 70% in control | 90.0% overall (27 of 30), 95.0% in control (19 of 20); 93.3% overall in the release run, which set the held-open exp2 gate aside by rule; the four survivors and their reasons in doc/verification.rst; `make gate-checks` catches the held-open gate | sign-off |
 | Clock gating | every lane and window gate idle while its unit is, in all 10 runs | `make gate-checks` |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base` on `full4` |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base_eco` inside `full5`'s `make signoff` |
 | Electrical rules (slew 320 ps) | pass at SS, TT and FF | sign-off |
 | LVS | pass | sign-off |
 | Locked limits | `signoff lock` passes | sign-off |
-| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session | `make views` on `full4`'s layout |
+| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session, 7 of 7 | `make views` inside `full5`'s `make signoff` |
 
-Every open item stands in `signoff/pending`, which is empty. Figures from sign-off that involve the SRAMs (timing,
-power, IR drop) and the Liberty arcs through the SRAMs are estimates, because the SRAM views are typical only.
-`runs/signoff.csv` holds the figures that the sign-off of `full4` recorded (`--record`).
+Every open item stands in `signoff/pending`, which is empty. `runs/signoff.csv` holds the figures that the sign-off of
+`full5` recorded (`--record`); they are byte for byte those of `full4`.
+
+## Estimates, and what was not run
+
+- The SRAM views are typical only, so every figure that involves the SRAMs is an estimate: timing through them, the
+  SRAM arcs in the Liberty views, power (34.3 mW of the 60.15 mW is the SRAMs') and IR drop.
+- Power comes from a workload run without cell delays, so glitch power is left out.
+- LVS: the kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device;
+  the SRAMs are black boxes taken as their LEF pins. DRC ran the kit's deck on 44 of the die's 216 windows, with the
+  SRAMs as black boxes, and does not judge 21,048 markers in 17 rules that stock blocks break too. The kit has no
+  antenna rules.
+- The equivalence and RTL checks compare the netlists with `scan_en = 0` and leave the scan outputs out; `make
+  scan-flush` tests the chains. Two of 16,612 compare points rest on 20,000 random cycles, not a proof.
+- The Liberty views read port hold up to 52 ps (SS) and 32 ps (FF) better than flat timing of the netlist, so the
+  parent signs off the boundary flat (doc/integration.rst).
+- Four mutants survive, each with its reason in doc/verification.rst.
+- The ECO's repair path last changed a signed-off layout in run `full3`; `full5` needed none. Run again on `full4`'s
+  layout with its no-violation rule off, it added 5 hold buffers and routed them clean in four passes (runs/full5.rst);
+  that layout was not signed off.
+- `scripts/clock_report.tcl` does not report TT clock arrivals; sign-off's TT slew and slack are given.
+- The flow's own final report prints an IR figure (34%) that is not sign-off's and is not used.
 
 ## Using the repository
 
