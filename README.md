@@ -11,7 +11,7 @@ The picture shows the routed design of run `full5`, the layout of release 1.0: s
 SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit in purple. The
 white strips in front of the SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
 
-**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is the commit that carries this line, and its layout is run `full5`:
+**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is commit `d0403f2`, and its layout is run `full5`:
 one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `5c052ee` with an empty `build/`. It built the
 GDS, passed sign-off's extraction, ran the ECO (which found nothing to repair and passed the routed database on
 unchanged), passed the scan shift test and sign-off of both modes (SIGNOFF PASS, 28 checks, `signoff/pending` empty),
