@@ -107,8 +107,10 @@ Two later commits touch the flow:
   5,202 swaps and a different result, so it was not taken.
 - ``flow/eco.tcl``: a comment only.
 
-``make ci`` at ``181a179`` passed in 1,204 s on a clean clone with an empty HOME, at lower priority beside this run's
-global routing; the same placement checks passed.
+``make ci`` (``.ci/run``) on a clean clone with an empty HOME passed in 1,204 s at ``181a179``, at lower priority
+beside this run's global routing, and in 950 s (15.8 minutes) at ``2324a08`` on an otherwise idle machine: floorplan
+361 s, global placement 477 s, then the placement and early checks in 98 s. The CI's SLVT recovery printed the same
+figures as ``full5``'s (5,482 swaps, 12,977 SLVT, WNS -87.5 ps). Before, CI took 1,443 s at ``5c052ee``.
 
 ECO route on ``full4``
 ----------------------

@@ -31,7 +31,7 @@ layout=base_eco -j 8 --record`), which the release run repeated, unless the row 
 | Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off |
 | Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
 | Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | `make latency-report` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1` (97,911 at 2); 70,034 placed | `full5` ([runs](runs/runs.rst)) |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1`; 70,034 placed | `full5`; 97,911 at `LANES = 2` in an earlier trial synthesis ([runs](runs/runs.rst)) |
 | Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | sign-off |
 | Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | sign-off |
 | Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | `make stage-balance-final` |
@@ -43,7 +43,7 @@ layout=base_eco -j 8 --record`), which the release run repeated, unless the row 
 | Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | sign-off |
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off |
 | Mutants: 85% overall, 70% in control | 90.0% overall (27 of 30), 95.0% in control (19 of 20); 93.3% overall in the release run, which set the held-open exp2 gate aside by rule; the four survivors and their reasons in doc/verification.rst; `make gate-checks` catches the held-open gate | sign-off |
-| Clock gating | every lane and window gate idle while its unit is, in all 10 runs | `make gate-checks` |
+| Clock gating | every lane and window gate idle while its unit is, in all 10 runs | `make gate-checks`, in CI at the release commit (not part of `make signoff`) |
 | Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base_eco` inside `full5`'s `make signoff` |
 | Electrical rules (slew 320 ps) | pass at SS, TT and FF | sign-off |
 | LVS | pass | sign-off |
