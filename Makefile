@@ -36,7 +36,7 @@ stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
 		BALANCE_ODB=$(RESULTS)/3_3_place_gp.odb
 
-.PHONY: cts route final eco extract views scan-flush scan-flush-faults stage-balance-final signoff
+.PHONY: cts route final eco extract views views-record scan-flush scan-flush-faults stage-balance-final signoff
 
 cts: place
 	$(ORFS) place
@@ -87,6 +87,8 @@ clock-report:
 	mkdir -p $(REPORTS)
 	$(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow \
 		CLOCK_ODB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(PARASITICS)/SS.spef CLOCK_REPORT=$(CURDIR)/$(REPORTS)/clock_ss.txt
+	$(ORFS) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_typical \
+		CLOCK_ODB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(PARASITICS)/TT.spef CLOCK_REPORT=$(CURDIR)/$(REPORTS)/clock_tt.txt
 	$(ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast \
 		CLOCK_ODB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(PARASITICS)/FF.spef CLOCK_REPORT=$(CURDIR)/$(REPORTS)/clock_ff.txt
 
@@ -130,7 +132,8 @@ eco: final
 
 # Hand-off views of the layout that LAYOUT names, on sign-off's extraction of it: Liberty and the constraints of each
 # mode at SS and FF, each in a session of its own, the abstract, GDS, netlist and SPEF. Each view is then read back in
-# a fresh session, and the record is written from what the read-back found.
+# a fresh session. The netlist is read back first, because the Liberty read-back fails on any port where the model
+# reads a slack more than 1 ps better than the netlist does.
 VIEW_PARASITICS ?= $(PARASITICS)
 VIEW_ARGS = VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_DIR=$(abspath $(VIEWS))
 READBACK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_readback.tcl $(VIEW_ARGS)
@@ -151,12 +154,15 @@ views: final
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/snowcap_mrf.v
 	$(READBACK) VIEW_CHECK=lef RUN_LOG_NAME_STEM=views_readback_lef
 	for corner in slow fast; do \
-		$(READBACK) VIEW_CHECK=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_readback_$$corner || exit 1; \
 		for mode in func shift; do \
 			$(READBACK) VIEW_CHECK=netlist VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 				RUN_LOG_NAME_STEM=views_readback_$${mode}_$$corner || exit 1; \
 		done; \
+		$(READBACK) VIEW_CHECK=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_readback_$$corner || exit 1; \
 	done
+
+# Record of the views, written from the read-back once the views and both reports exist
+views-record:
 	tclsh scripts/views_record.tcl $(VIEWS)
 
 # Sign-off's own extraction of the routed layout at each corner, for the ECO
@@ -174,7 +180,7 @@ signoff: extract
 	$(MAKE) scan-flush FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
 	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; \
 		echo $$? > build/signoff/full.status
-	$(MAKE) views reports LAYOUT=$(ECO_VARIANT)
+	$(MAKE) views reports views-record LAYOUT=$(ECO_VARIANT)
 	exit $$(cat build/signoff/full.status)
 
 clean-flow:
@@ -219,17 +225,19 @@ fourstate:
 
 # Every run of the testbench again, with the clock-gate checks bound into the lanes and the window
 GATE_BENCH = build/gates/verilator/snowcap_mrf_tb
-GATE_RUNS = workload gapless depths early_index edges config skip reset_core reset_cfg reset_both
+GATE_RUNS = workload gapless depths early_index edges config skip reset_core reset_cfg reset_both negation
 GATE_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
 	tb/snowcap_gate_checks.sv tb/snowcap_mrf_monitor.sv tb/snowcap_mrf_tb.sv
 
-.PHONY: gate-checks
+.PHONY: gate-bench gate-checks known-misses known-miss-line
 
-gate-checks:
+gate-bench:
 	mkdir -p build/gates
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(NUM_CORES) \
 		--top-module snowcap_mrf_tb -Mdir build/gates/verilator -o snowcap_mrf_tb $(GATE_SOURCES) > build/gates/build.log
+
+gate-checks: gate-bench
 	for run in $(GATE_RUNS); do \
 		$(GATE_BENCH) +test=$$run +period_ns=0.889 > build/gates/$$run.log 2>&1; \
 		echo "run $$run: $$(grep -h 'BENCH' build/gates/$$run.log | tail -1)"; \
@@ -238,10 +246,30 @@ gate-checks:
 	done
 	grep -h "^gate check:" build/gates/workload.log
 
+# Runs that show a known fault of the design, each with the line of its first failure
+# The slice loader keeps a buffer that it never chooses, and at a tag age of 4,096 positions entry 69 of the jumps run
+# reads a stale slice. The target fails when a run passes or fails in any other way, so that a fix or a new fault is seen.
+KNOWN_MISSES = jumps
+KNOWN_MISS_jumps = BENCH FAIL: result of entry 69 at 948997655, core cycle 1066290, run jumps
+
+known-misses: gate-bench
+	for run in $(KNOWN_MISSES); do \
+		$(GATE_BENCH) +test=$$run +period_ns=0.889 > build/gates/$$run.log 2>&1; \
+		first=$$(grep -m 1 "BENCH" build/gates/$$run.log); \
+		echo "run $$run: $$first"; \
+		if [ "$$first" != "$$($(MAKE) -s --no-print-directory known-miss-line RUN=$$run)" ]; then \
+			echo "run $$run: FAIL, the listed miss is '$$($(MAKE) -s --no-print-directory known-miss-line RUN=$$run)'"; exit 1; \
+		fi; \
+		echo "run $$run: fails as listed, a known miss"; \
+	done
+
+known-miss-line:
+	@echo "$(KNOWN_MISS_$(RUN))"
+
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-TESTS = model lane-test bench gate-checks mutants fourstate
+TESTS = model lane-test bench gate-checks known-misses mutants fourstate
 
 test: vectors-check $(TESTS)
 

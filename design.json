@@ -73,7 +73,8 @@
       "+test=skip",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=negation"
     ],
     "timescale": "1ns/1ps"
   },

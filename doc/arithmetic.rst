@@ -326,7 +326,8 @@ Run the model test from the repository root. It prints its progress and exits no
 The lane unit bench drives the vectors in ``tests/cases/lane/lane_vectors.hex``, which ``model/gen_lane_vectors.py``
 writes from the model. They cover random differences over the full range, d = 0, the largest differences, q = 1.0, 1.5,
 1.99 and 2.0, register fields outside their range with junk in the unused bits, weight 0, back-to-back samples and gaps,
-a reset with samples in flight, and the reset values of the parameters. The bench checks every term, the first and last
+a reset with samples in flight, the reset values of the parameters, and negative differences whose influence product
+ends in ones down to the output shift, where the negation's correction term decides the result. The bench checks every term, the first and last
 flags and the exact latency, and ends with the line ``N passed, N failed``::
 
     python3 model/gen_lane_vectors.py

@@ -100,7 +100,7 @@ insertion delay, and balance your tree to that. The figures are latencies from t
 of sign-off, with the 5% derate. Late arrivals launch setup paths and early arrivals capture hold paths. Skew is the
 spread of the late arrivals.
 
-.. list-table:: Clock arrival at the registers in run ``full5``, release 1.0 (ps)
+.. list-table:: Clock arrival at the registers of the release 1.0 layout (ps), SS and FF from run ``full5``, TT from ``make clock-report`` on the same layout
    :header-rows: 1
 
    * - Clock
@@ -133,6 +133,26 @@ spread of the late arrivals.
      - 143.8
      - 152.4
      - 158.6
+   * - ``clk_core``
+     - TT
+     - 5,111
+     - 212.9
+     - 231.0
+     - 258.4
+     - 45.5
+     - 183.1
+     - 199.3
+     - 224.7
+   * - ``clk_cfg``
+     - TT
+     - 233
+     - 119.5
+     - 128.5
+     - 134.9
+     - 15.5
+     - 104.1
+     - 109.7
+     - 114.4
    * - ``clk_core``
      - FF
      - 5,111
@@ -321,7 +341,9 @@ on the extracted parasitics of the layout at SS and FF.
    * - ``snowcap_mrf.lef``
      - Abstract: outline, signal pins, supply pins on M9, obstructions on M1 to M8
    * - ``snowcap_mrf_slow.lib``, ``snowcap_mrf_fast.lib``
-     - Liberty timing models at SS and FF in the functional mode
+     - Late Liberty timing models at SS and FF in the functional mode, for max (setup) analysis
+   * - ``snowcap_mrf_slow_early.lib``, ``snowcap_mrf_fast_early.lib``
+     - Early models with the same arcs, for min (hold) analysis
    * - ``snowcap_mrf_func_slow.sdc``, ``snowcap_mrf_func_fast.sdc``, ``snowcap_mrf_shift_slow.sdc``,
        ``snowcap_mrf_shift_fast.sdc``
      - Constraints of each mode at each corner, with every port delay resolved to a number
@@ -329,9 +351,11 @@ on the extracted parasitics of the layout at SS and FF.
      - Final netlist
    * - ``snowcap_mrf_slow.spef``, ``snowcap_mrf_fast.spef``
      - Extracted parasitics at SS and FF
+   * - ``latency.rst``, ``stage_balance.txt``
+     - Result latency of the workload run on the final netlist, and the slack of every lane stage at SS
    * - ``snowcap_mrf_views.txt``
-     - Record of the build: read-back verdicts, files, the port timing of each model against the netlist, and the
-       clock arrivals used to resolve the constraints
+     - Record of the build, written last: read-back verdicts, files, the port timing of each model against the netlist,
+       and the clock arrivals used to resolve the constraints
    * - ``check/``
      - Tables and verdicts of the read-back
 
@@ -340,12 +364,113 @@ In the mode constraints each port delay is the budget plus the late clock arriva
 therefore count from the edge at the block's clock pin, and the files refer to no pin inside the block. The Liberty arcs
 count from the clock pin as well, so both already contain the block's insertion delay.
 
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is characterized on the routed netlist with the SPEF of its corner, under the block's functional
+constraints with their derates and without clock uncertainty, which your constraints add. Read both models of a corner,
+the late one for max and the early one for min analysis:
+
+.. code-block:: tcl
+
+   read_liberty -max snowcap_mrf_slow.lib
+   read_liberty -min snowcap_mrf_slow_early.lib
+
+The two files have the same arcs and differ only in the clock-to-output tables. Each input has a setup and a hold
+constraint to the clock of its interface. ``rst_core_n`` and ``scan_en`` have a setup constraint to ``clk_cfg`` as
+well, which your ``set_max_delay -ignore_clock_latency`` between the clocks bounds, as the block's constraints do.
+Constraint tables are indexed by the transition at the clock pin (10 to 120 ps) and at the data pin (5 to 160 ps), delay
+and transition tables by the transition at the clock pin and the load on the output (1.25 to 80 fF). An input pin
+carries the load of its net inside the block, early and late as capacitance ranges. An output pin carries none, because
+its tables hold the net inside the block up to the pin.
+
+Every arc includes a margin of 3.5 ps towards the safe side. The block's clock pins lead to their first buffers over an
+RC line, which a Liberty pin cannot carry. Your timer drives the pin into a lumped load instead, and without the margin
+the model would place the ``clk_core`` pin about 2 ps late at SS and 3 ps at FF against the layout, with the driver of
+the block's constraints.
+
+The read-back of ``make views`` times each model in a parent under the resolved functional constraints and compares
+its worst setup and hold slack at every port with flat timing of the netlist and SPEF under the same constraints. It
+fails when the model reads any port more than 1 ps better. The table gives the difference, flat slack less model slack,
+over the ports of each interface in run ``lib4`` (``runs/liberty.rst``). A positive figure means the model is
+pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - slice load
+     - input
+     - 1.4 to 1.8
+     - 5.9 to 6.1
+     - 0.9 to 1.2
+     - 6.3 to 6.7
+   * - slice load
+     - output
+     - 6.1
+     - 1.5
+     - 6.9
+     - 0.6
+   * - voxel issue
+     - input
+     - 1.6 to 1.7
+     - 6.0 to 6.1
+     - 0.7 to 0.8
+     - 6.8 to 6.9
+   * - voxel issue
+     - output
+     - 6.1
+     - 1.5
+     - 6.9
+     - 0.6
+   * - results
+     - output
+     - 6.2
+     - 1.3 to 1.5
+     - 6.7 to 6.9
+     - 0.6 to 0.8
+   * - configuration
+     - input
+     - 3.7 to 3.9
+     - 3.5 to 3.7
+     - 3.2 to 3.4
+     - 3.9 to 4.1
+   * - configuration
+     - output
+     - 3.8 to 4.0
+     - 3.4 to 3.6
+     - 4.1 to 4.2
+     - 3.0 to 3.1
+   * - scan
+     - input
+     - 1.4 to 3.8
+     - 3.6 to 6.2
+     - 0.9 to 3.3
+     - 4.0 to 6.6
+   * - scan
+     - output
+     - 4.0 to 6.2
+     - 1.3 to 3.4
+     - 4.2 to 6.7
+     - 0.8 to 3.0
+   * - resets
+     - input
+     - 3.7 to 3.9
+     - 3.7 to 5.9
+     - 3.2 to 3.8
+     - 4.0 to 6.7
+
 Each view is read back in a fresh session before ``make views`` finishes, and a failed read-back fails the target. The
 abstract is checked against the layout for its outline and for the side and layer of every pin. Each Liberty model must
 have the abstract's ports, setup and hold arcs on every input and a clock-to-output arc on every output, and it is timed
-in a parent that instantiates the block. The netlist is linked with the cell and SRAM libraries of each corner, the SPEF
-must annotate every driver, and its port slacks under the resolved constraints must agree with those under the block's
-own constraints within 0.05 ps.
+in a parent that instantiates the block, as above. The netlist is linked with the cell and SRAM libraries of each
+corner, the SPEF must annotate every driver, and its port slacks under the resolved constraints must agree with those
+under the block's own constraints within 0.05 ps.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,9 +481,8 @@ What the views leave out
 * The Liberty models hold timing only, with no power data.
 * The models are written without input drivers, so your tools time your own driver on each input.
 * The arcs already carry the block's derates. Do not derate the block instance again.
-* The model takes launch and capture clock from one timing, so the 5% derate between them is lost at the input checks.
-  Each output arc has one table, the late one, which hold uses as well. The models therefore read the ports better than
-  the netlist does, and the record gives the difference at each corner. Sign off the boundary on the netlist with the
-  SPEF.
+* The models are compared with flat timing only under the driver and load of the block's own constraints (BUFx2 on
+  every input, 10 fF on every output). A much weaker driver on a clock pin can move the pin's arrival further from the
+  layout's than the margin covers.
 * The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
 * The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).

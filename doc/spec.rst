@@ -78,7 +78,10 @@ next slice. At the end of a pass the look-ahead holds slices 0 and 1 of the next
 
 The tags are 12 bits wide, not 3, because the scheduler may skip slices. With 3-bit tags a jump from ``z = 1`` to ``z = 9``
 would match slices 0 to 2 by their tags modulo 8. All comparisons of stream numbers are made modulo 4096 on differences
-below 2048, which holds because ``z`` is at most 511 and a pass adds at most 512.
+below 2048. That holds between indices, because ``z`` is at most 511 and a pass adds at most 512. It does not hold for a
+buffer that the loader never chooses, which keeps its tag while indices on the last slice of their passes run on the
+other three. In the RTL of this release such a tag is read again once it is 4096 positions old (see the verification
+notes, "Slice tag age").
 
 Pipeline
 --------
@@ -203,24 +206,29 @@ Arrivals below are late arrivals with the 5% derate, on the routed layout.
 
    * - Item
      - Design value at SS
+     - Design value at TT
      - Design value at FF
    * - Mean insertion delay at the registers of ``clk_core``
      - 300 to 340 ps
+     - 215 to 250 ps
      - 165 to 200 ps
    * - Skew at the registers of ``clk_core``
      - 70 ps at most
+     - 55 ps at most
      - 45 ps at most
    * - SRAM clock against the mean of the ungated ``clk_core`` registers
      - 0 to 15 ps late
+     - 0 to 12 ps late
      - 0 to 10 ps late
    * - Clock pin slew after the tree (placement estimate)
-     - 50 ps at most, for sign-off's 60 ps at TT
+     - 50 ps at most
+     - 60 ps at most, sign-off's limit
      -
 
 After the tree is built, the driver of any clock net with a pin over 50 ps at SS is replaced by the next larger buffer
 (``flow/clock_slew.tcl``). The timing ECO repeats that at 66 ps on the extracted parasitics. ``scripts/clock_report.tcl``
-measures insertion delay, skew and the SRAM offsets on the routed database, and the run records in ``runs/`` give its
-figures.
+measures insertion delay, skew and the SRAM offsets on the routed database at SS, TT and FF, and the run records in
+``runs/`` give its figures.
 
 Constraints by mode
 -------------------

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_ROOT)/scripts/views_common.tcl
+source $::env(PROJECT_ROOT)/flow/views_model.tcl
 
 # Read the final layout at the one corner of this session
 set corner $::env(CORNERS)
@@ -32,9 +33,17 @@ unset_case_analysis [get_ports scan_en]
 # Write the Liberty model
 file mkdir $::env(VIEW_DIR)
 set library snowcap_mrf_$corner
-set lib_path $::env(VIEW_DIR)/$library.lib
 set raw [file join $::env(OBJECTS_DIR) views_$library.lib]
 write_timing_model -library_name $library -cell_name snowcap_mrf $raw
+
+# Characterize the ports on the layout itself
+# The writer times launch and capture with one derate, gives each output one table that hold uses as well, and
+# puts the clock insertion into arcs that set_max_delay -ignore_clock_latency then cannot remove. Its signal arcs
+# are therefore replaced by tables of the block's own early and late timing.
+suppress_message STA 1010
+set clock_ports [get_ports $view_clocks]
+set model_table [characterize_ports [all_inputs -no_clocks] [all_outputs] $clock_ports]
+puts "views: characterized [dict size $model_table] ports at [llength $model_clock_slews] clock slews"
 
 # Mark the SRAM estimates, give the macro its outline as area, and make the supplies pg pins
 # The writer leaves the library comment empty, ends the area without a semicolon and writes VDD and VSS as inputs.
@@ -63,10 +72,19 @@ foreach edit $edits {
         utl::error FLW 963 "The Liberty model has no unique match for '$pattern'."
     }
 }
-set output [open $lib_path w]
-puts -nonewline $output $text
-close $output
-puts "views: wrote $lib_path"
+foreach side {max min} suffix {"" _early} {
+    set path $::env(VIEW_DIR)/$library$suffix.lib
+    set side_text [replace_port_groups $text $model_table $side]
+    set use [expr {$side eq "max" ? "Late arcs, for max analysis" : "Early arcs, for min analysis"}]
+    regsub {comment : "} $side_text "comment : \"$use. " side_text
+    if {$suffix ne "" && [regsub "library \\($library\\)" $side_text "library ($library$suffix)" side_text] != 1} {
+        utl::error FLW 979 "The Liberty model has no library name to change."
+    }
+    set output [open $path w]
+    puts -nonewline $output $side_text
+    close $output
+    puts "views: wrote $path"
+}
 
 # Write the abstract once
 # Every M9 shape of the block is a supply pin, so M9 gets no obstruction and the parent grid can meet the pins there.

@@ -5,6 +5,7 @@ import os
 import random
 import sys
 
+import gen_lane_vectors
 import lane
 import snowcap as model
 
@@ -728,6 +729,97 @@ def reset_both():
     return reset_run(RESET_BOTH, "reset_both", 21)
 
 
+def negation():
+    """Negative differences whose influence product ends in ones, with a weight set for each voxel."""
+    plan = Plan("negation", 23)
+    plan.start(200)
+    plan.write(model.LAST_Z, 2)
+    ones_sets = gen_lane_vectors.ones_sets()
+    total = 0
+    for name, registers in (("ones q 1.0", ones_sets[0][1]), ("ones q 1.3", ones_sets[1][1])):
+        plan.drain()
+        plan.note(name)
+        plan.parameters(registers)
+        keys = plan.next_keys(model.PATTERN_FULL, 3)
+        plan.slices(keys, 3)
+
+        # Find the weights that set the low product bits around each voxel of the middle slice
+        candidates = []
+        for y in range(model.SIDE):
+            for x in range(model.SIDE):
+                if model.colour(x, y, 1) != plan.colour:
+                    continue
+                centre = model.voxel_value(keys[1], x, y, 1)
+                weights = []
+                count = 0
+                for dz, dy, dx in model.NEIGHBOURS:
+                    found = []
+                    if 0 <= x + dx < model.SIDE and 0 <= y + dy < model.SIDE:
+                        diff = model.voxel_value(keys[1 + dz], x + dx, y + dy, 1 + dz) - centre
+                        found = gen_lane_vectors.ones_weights(diff, registers)
+                    count += len(found) > 0
+                    weights.append(plan.rng.choice(found) if found else plan.rng.randrange(0x10000))
+                candidates.append((count, x, y, weights))
+
+        # Give the voxels with the most such terms a set each
+        candidates.sort(key=lambda candidate: -candidate[0])
+        indices = []
+        for weight_set, (count, x, y, weights) in enumerate(candidates[:model.WEIGHT_SETS]):
+            plan.load_set(weight_set, weights)
+            indices.append(model.pack_index(weight_set, x, y, 1))
+            total += count
+        plan.voxels(indices)
+        plan.colour ^= 1
+        plan.go()
+    print(f"negation: {total} terms with the influence product ending in ones")
+    plan.end()
+    return plan
+
+
+def jumps():
+    plan = Plan("jumps", 24)
+    plan.start(2000)
+    plan.standard_weights((0, 1))
+    plan.parameters(PARAMETERS_WORK)
+    plan.write(model.LAST_Z, 511)
+    plan.new_volume()
+    phases = []
+
+    # Fill all four buffers with an index on every slice, then end the pass early
+    phases.append((len(plan.issue), "every slice"))
+    plan.run_pass(512, range(8), 3, (0, 1), edges=False)
+
+    # Index only the last slice of each pass. Such an index never waits for a next slice, so the loader keeps to three
+    # buffers and the fourth holds slice 7 until pass 4 reads slice 2055, exactly 2048 positions later.
+    phases.append((len(plan.issue), "last slices"))
+    for _ in range(3):
+        plan.run_pass(512, (511,), 3, (0, 1), edges=False)
+
+    # Skip and end passes early while that tag ages from 2048 to 4096 positions
+    phases.append((len(plan.issue), "skips"))
+    plan.run_pass(512, (8, 9, 200, 201, 400), 2, (0, 1), edges=False)
+    plan.run_pass(512, (50, 51, 300, 511), 2, (0, 1), edges=False)
+    plan.run_pass(512, (5, 6, 250, 480), 2, (0, 1), edges=False)
+    plan.run_pass(512, (0, 1, 130, 131, 400), 2, (0, 1), edges=False)
+
+    # Read slice 4103, whose tag equals that of slice 7, from the first 48 slices of pass 8
+    phases.append((len(plan.issue), "tag wrap"))
+    keys = plan.next_keys(model.PATTERN_SCALED, 48)
+    for z in range(48):
+        previous = len(plan.block.stream) - 512
+        wait = plan.last_entry_at[previous] + 1 if previous in plan.last_entry_at else 0
+        plan.add_dma(keys[z], z, 512, 0, wait)
+    plan.voxels(plan.pass_indices((8, 9, 30, 31, 45), 2, (0, 1), edges=False))
+    plan.go()
+
+    # Report each stage as its first index is reached
+    for first, label in phases:
+        plan.op(OP_WAIT_ACCEPTS, 0, first)
+        plan.note(label)
+    plan.end()
+    return plan
+
+
 def fourstate():
     """Reset scenario for the four-state check. Flat data keeps it apart from the lane arithmetic."""
     plan = Plan("fourstate", 22)
@@ -755,7 +847,8 @@ def fourstate():
     return plan
 
 
-RUNS = (workload, gapless, early_index, depths, edges, config, skip, reset_core, reset_cfg, reset_both, fourstate)
+RUNS = (workload, gapless, early_index, depths, edges, config, skip, reset_core, reset_cfg, reset_both, negation,
+        jumps, fourstate)
 
 
 def main(argv):

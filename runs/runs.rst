@@ -190,3 +190,4 @@ Records:
    full4
    full4_views
    full5
+   liberty

@@ -83,6 +83,39 @@ proc write_port_timing {path} {
     close $stream
 }
 
+# Write the worst setup and hold slack of every signal port, in ps, or "-" where no path is constrained
+# The paths are searched one port at a time, since the slack property of a port held by set_case_analysis is its
+# arrival and no check.
+proc write_port_slacks {path} {
+    set stream [open $path w]
+    puts $stream "port\tinterface\tdirection\tsetup_ps\thold_ps"
+    foreach port [lsort -dictionary -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]] {
+        lassign $port name object
+        set direction [get_property $object direction]
+        if {$name in $::view_clocks || $direction ni {input output}} {
+            continue
+        }
+        set slacks {}
+        foreach side {max min} {
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -from $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            } else {
+                set ends [find_timing_paths -to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            }
+            set worst ""
+            foreach end $ends {
+                set slack [sta::time_sta_ui [$end slack]]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            lappend slacks [expr {$worst eq "" ? "-" : [format %.2f $worst]}]
+        }
+        puts $stream [join [list $name [port_interface $name] [string range $direction 0 end-3] {*}$slacks] \t]
+    }
+    close $stream
+}
+
 # Count the drivers of nets that the SPEF leaves without parasitics
 # The clock tree's dummy loads (clkload*) drive no net, and the report lists them too.
 proc unannotated_drivers {} {

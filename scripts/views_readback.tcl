@@ -196,6 +196,81 @@ proc compare_port_timing {expected_path actual_path tolerance} {
         [format %.3f $worst] ps, tolerance $tolerance ps"
 }
 
+# Compare the model's slack at every port with flat timing of the netlist
+# A model that reads a port better than the netlist by more than the tolerance would let a parent pass a path that
+# fails on the layout. Each interface's spread of the difference goes to a summary for the record.
+proc compare_model_slacks {flat_path model_path summary_path tolerance} {
+    set tables {}
+    foreach path [list $flat_path $model_path] {
+        set stream [open $path r]
+        gets $stream
+        set rows [dict create]
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] port interface direction setup hold
+            dict set rows $port [list $interface $direction $setup $hold]
+        }
+        close $stream
+        lappend tables $rows
+    }
+    lassign $tables flat model
+    if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+        fail "[file tail $model_path] and [file tail $flat_path] list different ports"
+    }
+    set spread [dict create]
+    set compared 0
+    dict for {port row} $flat {
+        if {![dict exists $model $port]} {
+            continue
+        }
+        lassign $row interface direction
+        foreach check {setup hold} index {2 3} {
+            set flat_slack [lindex $row $index]
+            set model_slack [lindex [dict get $model $port] $index]
+            if {$flat_slack eq "-" || $model_slack eq "-"} {
+                if {$flat_slack ne $model_slack} {
+                    fail "$port $check: slack $flat_slack ps flat, $model_slack ps from the model"
+                }
+                continue
+            }
+            incr compared
+            set pessimism [expr {$flat_slack - $model_slack}]
+            if {$pessimism < -$tolerance} {
+                fail "$port $check: the model reads [format %.2f $model_slack] ps, flat timing $flat_slack ps"
+            }
+            set key [list $interface $direction $check]
+            if {![dict exists $spread $key]} {
+                dict set spread $key [list 0 1e9 -1e9 1e9 1e9]
+            }
+            lassign [dict get $spread $key] count least most worst_flat worst_model
+            dict set spread $key [list [incr count] [expr {min($least, $pessimism)}] [expr {max($most, $pessimism)}] \
+                [expr {min($worst_flat, $flat_slack)}] [expr {min($worst_model, $model_slack)}]]
+        }
+    }
+    set stream [open $summary_path w]
+    puts $stream "interface\tdirection\tcheck\tports\tleast_ps\tmost_ps\tworst_flat_ps\tworst_model_ps"
+    set least_all 1e9
+    foreach entry $::view_interfaces {
+        foreach direction {in out} {
+            foreach check {setup hold} {
+                set key [list [lindex $entry 0] $direction $check]
+                if {![dict exists $spread $key]} {
+                    continue
+                }
+                lassign [dict get $spread $key] count least most worst_flat worst_model
+                set least_all [expr {min($least_all, $least)}]
+                puts $stream [join [list {*}$key $count {*}[lmap value [list $least $most $worst_flat $worst_model] {
+                    format %.2f $value }]] \t]
+            }
+        }
+    }
+    close $stream
+    if {!$compared} {
+        fail "no port has a slack to compare in [file tail $flat_path]"
+    }
+    puts "views_readback: [file tail $model_path] against [file tail $flat_path]: $compared slacks compared, the model\
+        reads [format %.2f [expr {-$least_all}]] ps better than flat timing at most, tolerance $tolerance ps"
+}
+
 # Finish with the verdict of this read-back
 proc finish {} {
     set name $::readback
@@ -376,24 +451,29 @@ print(len(names), " ".join(names), box.left, box.bottom, box.right, box.top, lay
 
     liberty {
         # Read the model with the standard cells alone, as a parent does
+        # The late model serves max analysis and the early model min analysis.
         set lib_path [need_file $view_dir/snowcap_mrf_$corner.lib]
+        set early_path [need_file $view_dir/snowcap_mrf_${corner}_early.lib]
         set key [expr {$corner eq "slow" ? "WC_NLDM_LIB_FILES" : "BC_NLDM_LIB_FILES"}]
         suppress_message STA 1212
         foreach library $::env($key) {
             read_liberty $library
         }
-        puts "views_readback: reading $lib_path"
-        read_liberty $lib_path
+        puts "views_readback: reading $lib_path for max and $early_path for min analysis"
+        read_liberty -max $lib_path
+        read_liberty -min $early_path
         set cell [sta::find_liberty_cell snowcap_mrf]
         if {$cell eq "NULL" || [[$cell liberty_library] name] ne "snowcap_mrf_$corner"} {
             fail "$lib_path holds no cell snowcap_mrf in library snowcap_mrf_$corner"
             finish
         }
-        set stream [open $lib_path r]
-        set text [read $stream]
-        close $stream
-        if {![regexp {comment : "[^"]*typical-only[^"]*estimates[^"]*";} $text]} {
-            fail "the library comment does not mark the SRAM figures as estimates"
+        foreach path [list $lib_path $early_path] {
+            set stream [open $path r]
+            set text [read $stream]
+            close $stream
+            if {![regexp {comment : "[^"]*typical-only[^"]*estimates[^"]*";} $text]} {
+                fail "the library comment of [file tail $path] does not mark the SRAM figures as estimates"
+            }
         }
 
         # Check the ports against the abstract
@@ -491,6 +571,10 @@ print(len(names), " ".join(names), box.left, box.bottom, box.right, box.top, lay
         }
         write_port_timing $view_dir/check/ports_func_${corner}_model.tsv
         puts "views_readback: wrote $view_dir/check/ports_func_${corner}_model.tsv"
+        set model_slacks $view_dir/check/slacks_func_${corner}_model.tsv
+        write_port_slacks $model_slacks
+        compare_model_slacks [need_file $view_dir/check/slacks_func_${corner}_netlist.tsv] $model_slacks \
+            $view_dir/check/model_against_flat_$corner.tsv 1.0
         finish
     }
 
@@ -528,6 +612,9 @@ print(len(names), " ".join(names), box.left, box.bottom, box.right, box.top, lay
         set actual $view_dir/check/ports_${mode}_${corner}_netlist.tsv
         write_port_timing $actual
         compare_port_timing [need_file $view_dir/check/ports_${mode}_${corner}_block.tsv] $actual 0.05
+        if {$mode eq "func"} {
+            write_port_slacks $view_dir/check/slacks_func_${corner}_netlist.tsv
+        }
         finish
     }
 }

@@ -75,6 +75,11 @@ foreach name $checks {
 say
 say "Files"
 say "-----"
+foreach name {latency.rst stage_balance.txt} {
+    if {![file exists $view_dir/$name]} {
+        stop "$view_dir/$name does not exist, so the record is written before the reports"
+    }
+}
 foreach path [lsort [glob -directory $view_dir -types f *]] {
     if {[file tail $path] ne [file tail $record_path]} {
         say [format "  %-28s %12d bytes" [file tail $path] [file size $path]]
@@ -127,12 +132,8 @@ say "----------------------------------"
 say "Budgets are the block's port delays (ps), counted from the mean clock arrival at the registers. Slacks (ps) come from"
 say "the Liberty model in a parent that instantiates the block, and from the netlist with the SPEF of the corner, both"
 say "under the mode's resolved constraints. Inputs show the model's setup and hold constraints of the worst port, outputs"
-say "its clock-to-output delay at the worst port for setup and hold. write_timing_model takes launch and capture clock"
-say "from one timing, so the 5% derate between them is lost at the input checks, and each output arc has one table, the"
-say "late one, which hold also uses. The model therefore reads the ports better than the netlist does."
-set gaps [dict create]
+say "its late and early clock-to-output delay at the worst port."
 foreach corner $corners {
-    dict set gaps $corner [dict create setup -1e9 hold -1e9]
     set budget_rows [dict create]
     foreach line [lrange [split [string trimright [read_text $view_dir/check/budgets_func_$corner.tsv] \n] \n] 1 end] {
         lassign [split $line \t] port direction side budget reference
@@ -166,17 +167,15 @@ foreach corner $corners {
         say [format "  %-14s %-4s %8s %9s %15s %9s %9s %9s %9s" $interface $direction $budget $reference $arc \
             [value $model "$key setup" 0] [value $netlist "$key setup" 0] [value $model "$key hold" 0] \
             [value $netlist "$key hold" 0]]
-        foreach check {setup hold} {
-            set model_slack [value $model "$key $check" 0]
-            set netlist_slack [value $netlist "$key $check" 0]
-            if {$model_slack ne "-" && $netlist_slack ne "-"} {
-                dict set gaps $corner $check [expr {max([dict get $gaps $corner $check], $model_slack - $netlist_slack)}]
-            }
-        }
     }
     say
-    say [format "At the %s corner the model reads setup up to %.1f ps and hold up to %.1f ps better than the netlist." \
-        $corner [dict get $gaps $corner setup] [dict get $gaps $corner hold]]
+    say "  Model against flat timing, port by port: flat slack minus model slack (ps), least and most over the ports"
+    say
+    say [format "  %-14s %-4s %-6s %6s %9s %9s" interface dir check ports least most]
+    foreach line [lrange [split [string trimright [read_text $view_dir/check/model_against_flat_$corner.tsv] \n] \n] 1 end] {
+        lassign [split $line \t] interface direction check count least most
+        say [format "  %-14s %-4s %-6s %6s %9s %9s" $interface $direction $check $count $least $most]
+    }
 }
 
 # List the clock arrivals that the constraints were resolved with

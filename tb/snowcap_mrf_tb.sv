@@ -34,7 +34,7 @@ module snowcap_mrf_tb;
 
     // Table sizes
     localparam int SCRIPT_WORDS = 2048;
-    localparam int DMA_WORDS = 2048;
+    localparam int DMA_WORDS = 8192;
     localparam int ISSUE_WORDS = 2048;
     localparam int EXPECT_WORDS = 2048;
     localparam int FLIGHT_SLOTS = 256;
