@@ -170,6 +170,16 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,921 (70,034 placed)
      - 174.7 x 115.0 um core, 59.2%
+   * - ``full6``
+     - ``3df3249``, one ``make signoff`` on a clean clone; release 1.1, same layout as ``full5``
+     - GDS, whole sign-off run, views and reports; the release run
+     - +17.99
+     - 0
+     - +6.40
+     - none
+     - 0
+     - 63,921 (70,034 placed)
+     - 174.7 x 115.0 um core, 59.2%
 
 Records:
 
@@ -191,3 +201,4 @@ Records:
    full4_views
    full5
    liberty
+   full6

@@ -7,31 +7,39 @@ one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
 ![Routed layout](runs/full5_final.png)
 
-The picture shows the routed design of run `full5`, the layout of release 1.0: slice SRAMs on the west, the weight
-SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit in purple. The
-white strips in front of the SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
+The picture shows the routed design of run `full5`, the layout of releases 1.0 and 1.1: slice SRAMs on the west, the
+weight SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit in purple.
+The white strips in front of the SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
 
-**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is commit `d0403f2`, and its layout is run `full5`:
-one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `5c052ee` with an empty `build/`. It built the
+**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is commit `3df3249`, and its figures are those of run `full6`: one
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `3df3249` with an empty `build/`. It built the
 GDS, passed sign-off's extraction, ran the ECO (which found nothing to repair and passed the routed database on
 unchanged), passed the scan shift test and sign-off of both modes (SIGNOFF PASS, 28 checks, `signoff/pending` empty),
-and built the hand-off views and reports. The release run, `signoff run signoff/snowcap_mrf.toml -D layout=base_eco
---release -j 8 --out build/signoff/release` on the same build, passed with nothing open and every figure within 2% of
-`runs/signoff.csv` (`SIGNOFF PASS snowcap_mrf: 29 passed`). The routed database is byte for byte that of run
-`full4`. After `5c052ee` the flow changed only in SLVT recovery, which gives the same database on `full5`'s placement,
-and in comments (see [runs/full5.rst](runs/full5.rst)). The RTL is frozen at `d5c053c`.
+and built the hand-off views, whose seven read-backs passed, and the reports. The release run, `signoff run
+signoff/snowcap_mrf.toml -D layout=base_eco --release -j 8 --out build/signoff/release` on the same build, passed with
+nothing open and every figure within 2% of `runs/signoff.csv` (`SIGNOFF PASS snowcap_mrf: 29 passed`). Every stage's
+database has `full5`'s hash except global routing, whose log differs only in paths and run times, and the final database is byte for byte
+`full5`'s ([runs/full6.rst](runs/full6.rst)).
+Later commits touch only this README and `runs/`. Release 1.1 changes no RTL and no stage that makes the layout. It
+replaces the Liberty models with ones that are never better than flat timing at any port (doc/integration.rst,
+[runs/liberty.rst](runs/liberty.rst)), settles two open verification cases, adds TT to the clock report and leaves the
+flow's own IR analysis out. One of the two cases found a fault in the slice loader, listed under "Known fault" below.
+
+Release 1.0 is commit `d0403f2` (layout of run `full5`, made at `5c052ee`). To build it, clone the repository, run
+`git checkout d0403f2` and then `make signoff NUM_CORES=8` with an empty `build/`.
 
 ## Targets and measured results
 
-Figures are from the sign-off step of `full5`'s `make signoff` at `5c052ee` (`signoff run signoff/snowcap_mrf.toml -D
-layout=base_eco -j 8 --record`), which the release run repeated, unless the row names another source.
+Figures are from the sign-off step of `full6`'s `make signoff` at `3df3249` (`signoff run signoff/snowcap_mrf.toml -D
+layout=base_eco -j 8 --record`), which the release run repeated, unless the row names another source. They equal
+`full5`'s, since the layout is the same.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Function bit-exact with the reference model | 10 of 10 bench runs pass; the same runs pass on the synthesized and routed netlists | sign-off |
+| Function bit-exact with the reference model | 11 of 11 bench runs pass; the same runs pass on the synthesized and routed netlists. `test=jumps` fails (known fault below) | sign-off; `make known-misses` |
 | Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
 | Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | `make latency-report` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1`; 70,034 placed | `full5`; 97,911 at `LANES = 2` in an earlier trial synthesis ([runs](runs/runs.rst)) |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1`; 70,034 placed | `full6`; 97,911 at `LANES = 2` in an earlier trial synthesis ([runs](runs/runs.rst)) |
 | Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | sign-off |
 | Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | sign-off |
 | Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | `make stage-balance-final` |
@@ -42,16 +50,29 @@ layout=base_eco -j 8 --record`), which the release run repeated, unless the row 
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,876 um; 0 router and 0 DRC violations | sign-off |
 | Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | sign-off |
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off |
-| Mutants: 85% overall, 70% in control | 90.0% overall (27 of 30), 95.0% in control (19 of 20); 93.3% overall in the release run, which set the held-open exp2 gate aside by rule; the four survivors and their reasons in doc/verification.rst; `make gate-checks` catches the held-open gate | sign-off |
-| Clock gating | every lane and window gate idle while its unit is, in all 10 runs | `make gate-checks`, in CI at the release commit (not part of `make signoff`) |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base_eco` inside `full5`'s `make signoff` |
+| Mutants: 85% overall, 70% in control | 93.3% overall (28 of 30), 95.0% in control (19 of 20), with the held-open exp2 gate set aside by rule; the release run counted that gate as a survivor (90.0%, 27 of 30); the survivors and their reasons in doc/verification.rst; `make gate-checks` catches the held-open gate | sign-off |
+| Clock gating | every lane and window gate idle while its unit is, in all 11 runs | `make gate-checks`, in CI at the release commit (not part of `make signoff`) |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base_eco` inside `full6`'s `make signoff` |
 | Electrical rules (slew 320 ps) | pass at SS, TT and FF | sign-off |
 | LVS | pass | sign-off |
 | Locked limits | `signoff lock` passes | sign-off |
-| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session, 7 of 7 | `make views` inside `full5`'s `make signoff` |
+| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session, 7 of 7 | `make views` inside `full6`'s `make signoff` |
+| Liberty models never better than flat timing | pessimistic at every port, by 1.30 to 6.22 ps at SS and 0.64 to 6.92 ps at FF (584 slacks at each corner); the 1.0 models read up to 134.2 ps better | `make views` inside `full6`'s `make signoff` |
 
-Every open item stands in `signoff/pending`, which is empty. `runs/signoff.csv` holds the figures that the sign-off of
-`full5` recorded (`--record`); they are byte for byte those of `full4`.
+`signoff/pending` is empty, so sign-off has no open item. The known fault below lies outside sign-off's bench runs, and
+it is listed here, in doc/verification.rst and by `make known-misses`. `runs/signoff.csv` holds the figures that the sign-off of
+`full6` recorded (`--record`); they are byte for byte those of `full4` and `full5`.
+
+## Known fault
+
+The slice loader takes the lowest free buffer. When a run of indices all lie on the last slice of their passes, one
+buffer is never chosen and keeps its tag. At an age of 2,048 stream positions the free test reads it as new and never
+frees it, and at 4,096 its tag matches a needed slice, so a voxel reads the stale slice. `test=jumps` reaches this over
+4,144 slices and fails at entry 69 (doc/verification.rst, "Slice tag age"). No run of the specification's workload
+comes near it: the largest tag age in the other runs is 300. The RTL of this release is unchanged. A loader that clears
+the tag of a buffer once its slice is older than `S - 1` passes every run, `test=jumps` included, on a copy of the RTL,
+and the fix is planned as an ECO on the released layout. `make known-misses` runs `test=jumps` in CI and fails if it
+passes or fails in any other way.
 
 ## Estimates, and what was not run
 
@@ -64,20 +85,21 @@ Every open item stands in `signoff/pending`, which is empty. `runs/signoff.csv` 
   antenna rules.
 - The equivalence and RTL checks compare the netlists with `scan_en = 0` and leave the scan outputs out; `make
   scan-flush` tests the chains. Two of 16,612 compare points rest on 20,000 random cycles, not a proof.
-- The Liberty views read port hold up to 52 ps (SS) and 32 ps (FF) better than flat timing of the netlist, so the
-  parent signs off the boundary flat (doc/integration.rst).
+- The Liberty models carry a margin of 3.5 ps on every arc for the RC line from each clock pin to its first buffers,
+  which a Liberty pin cannot carry. They are compared with flat timing only under the driver and load of the block's
+  constraints (doc/integration.rst, [runs/liberty.rst](runs/liberty.rst)).
 - Four mutants survive, each with its reason in doc/verification.rst.
-- The ECO's repair path last changed a signed-off layout in run `full3`; `full5` needed none. Run again on `full4`'s
+- The ECO's repair path last changed a signed-off layout in run `full3`; `full5` and `full6` needed none. Run again on `full4`'s
   layout with its no-violation rule off, it added 5 hold buffers and routed them clean in four passes (runs/full5.rst);
   that layout was not signed off.
-- `scripts/clock_report.tcl` does not report TT clock arrivals; sign-off's TT slew and slack are given.
-- The flow's own final report prints an IR figure (34%) that is not sign-off's and is not used.
+- The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
+  Sign-off's IR check is the only IR figure.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks, coverage and mutants, and the four-state reset check |
+| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks, the known misses, coverage and mutants, and the four-state reset check |
 | `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement, and the placement checks beside `signoff run --early` on the placed database, each step logged in `build/ci` (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
@@ -85,9 +107,11 @@ Every open item stands in `signoff/pending`, which is empty. `runs/signoff.csv` 
 | `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`) |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `base_eco`. It passes the layout on unchanged when the extraction that `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name shows no violation; otherwise it buffers scan outputs, splits slew nets, upsizes clock drivers over 66 ps at SS, repairs setup and hold to the ECO's margins, and routes again either every signal (`ECO_ROUTE=all`) or the changed nets (`ECO_ROUTE=touched`) |
 | `make signoff` | Everything from a clean checkout: GDS, extraction, the ECO, the scan shift test, every sign-off check in both modes on the ECO's layout, then the views and reports (about 4 hours on 8 threads) |
-| `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): Liberty and the SDC of each mode at SS and FF, the abstract LEF, GDS, netlist and SPEF, each read back, and a record |
-| `make reports` | Stage balance and result latency into `build/views/LAYOUT/`, clock and worst-path reports into `build/reports/LAYOUT/` |
+| `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): early and late Liberty models and the SDC of each mode at SS and FF, the abstract LEF, GDS, netlist and SPEF, each read back, with every port of each model timed against the netlist |
+| `make reports` | Stage balance and result latency into `build/views/LAYOUT/`, clock reports at SS, TT and FF and worst-path reports into `build/reports/LAYOUT/` |
+| `make views-record` | The record of the views and reports (`snowcap_mrf_views.txt`), after both |
 | `make gate-checks` | Every bench run again with the clock-gate checks bound into the lanes and the window |
+| `make known-misses` | `test=jumps`, which must fail exactly as listed under "Known fault" |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 
 The test command is `make ci`, run by `.ci/run`.
