@@ -140,3 +140,64 @@ Second round
 Case 11 and 14 also ask for minimum reset lengths that cover the pipeline drain and a complete handshake. With the
 crossing data held in flops without reset, no reset needs to outlast a handshake, so the minimum lengths in
 :doc:`interface` cover only the synchronizers.
+
+ECO ``slice_tag`` review
+------------------------
+
+The ECO ``slice_tag`` fixes the stale slice tags of release 1.1 on its routed layout (see :doc:`spec`, "Slice window").
+Its plan was reviewed in one round by a reviewer who had no part in it, working from the requirements, the plan of the
+ECO, and the frozen loader, issue and window RTL with their specification. The loader change held up against the read
+locks and reloads, needed slices, tag age (at most 1,023), DEPTH 1 and 2, skips, early pass ends, a core reset and scan
+shift. The faults were in how the ECO is made and signed off. Row 16 is the fault that the ECO fixes, and rows 17 to 20
+are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A buffer that the loader never chooses keeps its valid tag without limit. At an age of 2048 the free test reads
+       it as newer than ``S - 1`` and never frees it, and at 4096 its tag matches a needed slice. Bench run
+       ``test=jumps`` fails at entry 69 on release 1.1.
+     - high
+     - Every buffer that the free test marks free has its valid bit cleared the next cycle (ECO ``slice_tag``).
+     - Bench run ``test=jumps`` on the patched RTL and on the ECO's netlists, in the ECO's sign-off bench.
+   * - 17
+     - The router's incremental mode reaches far beyond the new cells. The timing ECO on this layout changed 10 nets,
+       and its router counted 294, 290, 290 and 0 violations over four passes (53.5 minutes), spread over the block.
+       An earlier ECO legalized a cell against a flop, took away its scan-enable access point (DRT-1231) and never
+       finished routing.
+     - high
+     - Each new gate is placed at least one site clear of its flop and of any cell whose pin access it could block, and
+       the neighbours' pin access is checked before routing. The bound on rerouted nets is set from a trial ECO, and
+       ``make signoff`` allows about an hour for the ECO's routing.
+     - Run record ``eco_slice_tag`` of the trial ECO (router passes, nets rerouted). ``nets_rerouted`` at most the
+       trial's count in the ECO's ``[frozen]`` check.
+   * - 18
+     - Reusing the release ECO's hold repair changes paths outside the edit. It repairs hold to 8 ps, and release 1.1
+       has +6.40 ps at FF on scan paths from the lane to the weight table, so five buffers are added on ten nets that
+       the ECO does not touch.
+     - medium
+     - Timing is repaired only at the four new endpoints (the tag-valid data pins) and at sign-off's own limits.
+     - Timing before and after the ECO in run record ``eco_slice_tag``. ``cells_added = 4`` in the ECO's
+       ``[frozen]`` check.
+   * - 19
+     - An exception for the removed filler cells fails the frozen check. Sign-off compares placement and counts cells
+       over logic cells only, so the exception matches no change, and an exception that matches no change fails.
+     - medium
+     - No exception. The targets count logic cells: the four planned gates added, none removed and none moved.
+     - The ECO's ``[frozen]`` check in ``signoff/snowcap_mrf_slice_tag.toml``: keep ``ports``, ``pins``,
+       ``pin_order``, ``outline``, ``clock_tree`` and ``placement`` with no exception, ``cells_added = 4``,
+       ``cells_removed = 0``, ``cells_moved = 0``.
+   * - 20
+     - Calling the ECO a fix after tape-out misstates its cost. The new cells sit on the base layers, so a parent that
+       has taped out needs every mask again.
+     - medium
+     - The ECO is a re-release of the block that keeps release 1.1's placement, clock tree and timing, and it needs
+       every mask.
+     - :doc:`integration`, "Release 1.2".

@@ -486,3 +486,37 @@ What the views leave out
   layout's than the margin covers.
 * The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
 * The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout with the functional ECO ``slice_tag``, which fixes the stale slice tags of
+release 1.1 (see :doc:`spec`, "Slice window"). Four gates are added on filler sites, one in front of the data pin of each
+tag-valid flop of the slice loader, and only the nets that they change are routed again. No other cell is moved, resized
+or removed. The hand-off views of release 1.2 are built from the ECO's layout, the flow variant ``slice_tag``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Ports, pins and pin order
+     - Unchanged
+   * - Outline
+     - Unchanged
+   * - Placement of the release 1.1 cells
+     - Unchanged
+   * - Clock tree
+     - Unchanged
+   * - Timing at the ports
+     - Expected to be unchanged, because the new gates sit on flop-to-flop paths inside the loader
+   * - Abstract (LEF)
+     - <LEF: to be measured>
+   * - Liberty models
+     - <Liberty: to be measured>
+   * - Masks
+     - Every mask, because the new cells sit on the base layers
+
+If your design takes release 1.1 and has not taped out, replace the views with those of release 1.2. If it has already
+taped out with release 1.1, the fix needs every mask again. The ECO is a re-release of the block, not a metal fix,
+because the released layout has no spare cells.

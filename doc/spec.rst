@@ -77,11 +77,59 @@ slice older than ``S - 1`` and is not being read. In steady state three buffers 
 next slice. At the end of a pass the look-ahead holds slices 0 and 1 of the next pass.
 
 The tags are 12 bits wide, not 3, because the scheduler may skip slices. With 3-bit tags a jump from ``z = 1`` to ``z = 9``
-would match slices 0 to 2 by their tags modulo 8. All comparisons of stream numbers are made modulo 4096 on differences
-below 2048. That holds between indices, because ``z`` is at most 511 and a pass adds at most 512. It does not hold for a
-buffer that the loader never chooses, which keeps its tag while indices on the last slice of their passes run on the
-other three. In the RTL of this release such a tag is read again once it is 4096 positions old (see the verification
-notes, "Slice tag age").
+would match slices 0 to 2 by their tags modulo 8. Stream numbers are compared modulo 4096, which is right only while
+every difference is below 2048.
+
+Every buffer that the free test marks free has its valid bit cleared in the next cycle, whether or not the loader chooses
+it. Because the free test is registered, a buffer whose tag is older than ``S - 1`` (``oldest_kept``), that no read locks
+and that is not being loaded is marked free at the next edge, and its valid bit falls at the edge after that. The free
+test, the choice of the lowest free buffer, the tags, the ``S + 2`` headroom and the read locks are those of release 1.1.
+The RTL of release 1.1 in ``rtl/`` is frozen and clears only the buffer that the loader chooses, so a buffer that is never
+chosen keeps its tag while indices on the last slice of their passes run on the other three buffers, and the tag is
+matched again once it is 4096 positions old (see :doc:`verification`, "Slice tag age"). The rule is made by the ECO
+``slice_tag`` on a patched copy of that RTL, which is the RTL that this section describes.
+
+The age of a valid tag is the number of stream positions from its slice to ``S - 1`` of the newest accepted or held index
+(``newest_stream``). With the rule it is at most 1,023:
+
+#. A voxel accepted in cycle ``a`` (``issue_start``) reads its ``S - 1``, ``S`` and ``S + 1`` in cycles ``a`` to ``a + 5``
+   and locks their buffers in cycles ``a + 1`` to ``a + 5``. None of them is older than ``S - 1`` when it is accepted.
+#. The newest index changes only when the next index is held, at ``a + 3`` at the earliest, and the one after needs
+   another accept, which comes ``I = 26`` cycles later at the earliest (7 at four lanes). The newest ``S`` therefore moves
+   at most once while a read sequence and its clear are in progress.
+#. One move is at most 1,023 positions. Within a pass ``z`` grows by at most 511. At a new pass the finished pass adds its
+   depth, at most 512, and the new pass may start at ``z = 511``, so an index at ``z = 0`` followed by a skip to the last
+   slice of the next pass moves ``S`` by 512 + 511.
+#. Before a move, every valid tag lies between ``S - 1`` and ``S + 2``, because older tags were cleared and the loader
+   runs at most to ``S + 2``. A move can therefore age a tag by at most 1,023, which is reached by the buffer holding
+   ``S - 1``. An unlocked buffer is cleared two cycles after the move. A locked one is cleared at ``a + 8``, because the
+   free test sees its lock until ``a + 5``. Both come before the next move.
+#. A look-ahead slice that completes after a move is newer than the last accepted index, because slices load in stream
+   order and that index's slices were resident. It is at most 1,021 positions old and is cleared two cycles after it
+   completes, long before the held index, whose slices come after it, can be accepted.
+
+Every modulo-4096 comparison then works on a difference below 2048. Each difference in the table is the reference less the
+tag or the next slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Unit
+     - Difference
+   * - Free test, tag against ``S - 1`` of the newest index
+     - Slice loader
+     - -3 to 1,023
+   * - Residency, tag against ``S - 1``, ``S`` and ``S + 1`` of the held index
+     - Issue control
+     - -3 to 1,025
+   * - Headroom, next slice against ``S + 2`` of the newest index
+     - Slice loader
+     - -1 to 1,024
+
+The residency range holds because every valid tag is at least ``S - 1`` of the last accepted index by the time the next
+index is checked, and that index is at most 1,023 positions ahead. The loader has loaded at least ``S`` of the last
+accepted index, which bounds the headroom.
 
 Pipeline
 --------

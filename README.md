@@ -113,6 +113,14 @@ passes or fails in any other way.
 | `make gate-checks` | Every bench run again with the clock-gate checks bound into the lanes and the window |
 | `make known-misses` | `test=jumps`, which must fail exactly as listed under "Known fault" |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
+| `make eco-copy` | Copies `rtl/`, `tb/`, `tests/`, `model/`, `constraints/` and `design.json` into `build/eco/slice_tag/`, applies every patch in `eco/slice_tag/` (any reject or fuzz fails), and points the copy's design.json file lists at the copied files. The copy's bench runs are the release's 11 and `test=jumps` |
+| `make eco-synth` | Synthesis of the copy with the frozen synthesis script, as the flow variant `slice_tag` (`build/flow/results/asap7/snowcap_mrf/slice_tag/1_2_yosys.v`) |
+| `make eco-bench` | The lock, design and bench checks of `signoff/snowcap_mrf_slice_tag.toml` on the copy, 12 runs (`build/signoff/slice_tag_bench`) |
+| `make eco-fourstate` | The four-state reset check on the copy's RTL |
+| `make eco-gate-checks` | The clock-gate checks on the copy, over the release's 11 runs and `test=jumps` (`build/gates_slice_tag`) |
+| `make eco-mutants` | Coverage and mutants of `signoff/snowcap_mrf_slice_tag.toml`, drawn on the copy (`build/signoff/slice_tag_mutants`) |
+| `make eco-trace-check` | Builds the testbench with a trace of every result on the frozen RTL and on the copy, runs the release's 11 runs on both, and fails unless each pair of traces is identical in cycle, tag and sums and not empty |
+| `make eco-test` | Every check of the copy above |
 
 The test command is `make ci`, run by `.ci/run`.
 
