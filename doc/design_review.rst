@@ -145,8 +145,8 @@ ECO ``slice_tag`` review
 ------------------------
 
 The ECO ``slice_tag`` fixes the stale slice tags of release 1.1 on its routed layout (see :doc:`spec`, "Slice window").
-Its plan was reviewed in one round by a reviewer who had no part in it, working from the requirements, the plan of the
-ECO, and the frozen loader, issue and window RTL with their specification. The loader change held up against the read
+Its plan was reviewed in one round against the requirements, the plan of the ECO, and the frozen loader, issue and
+window RTL with their specification, by working cases through them. The loader change held up against the read
 locks and reloads, needed slices, tag age (at most 1,023), DEPTH 1 and 2, skips, early pass ends, a core reset and scan
 shift. The faults were in how the ECO is made and signed off. Row 16 is the fault that the ECO fixes, and rows 17 to 20
 are the review's findings.

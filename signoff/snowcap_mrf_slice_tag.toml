@@ -31,3 +31,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The trial ECO routed the 12 changed nets and 2 held nets that its first round named in its violations
+[[goal]]
+figure = "nets_rerouted"
+max = 14
