@@ -100,13 +100,13 @@ passes or fails in any other way.
 | Command | What it does |
 |---|---|
 | `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks, the known misses, coverage and mutants, and the four-state reset check |
-| `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement, and the placement checks beside `signoff run --early` on the placed database, each step logged in `build/ci` (the CI command) |
+| `make ci` | `vectors-check`, then the tests (with the lock, design and bench checks of the ECO's patched copy) beside synthesis and floorplan, global placement, and the placement checks beside `signoff run --early` on the placed database, each step logged in `build/ci` (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
 | `make final` | Clock tree, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
 | `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`) |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `base_eco`. It passes the layout on unchanged when the extraction that `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name shows no violation; otherwise it buffers scan outputs, splits slew nets, upsizes clock drivers over 66 ps at SS, repairs setup and hold to the ECO's margins, and routes again either every signal (`ECO_ROUTE=all`) or the changed nets (`ECO_ROUTE=touched`) |
-| `make signoff` | Everything from a clean checkout: GDS, extraction, the ECO, the scan shift test, every sign-off check in both modes on the ECO's layout, then the views and reports (about 4 hours on 8 threads) |
+| `make signoff` | Everything from a clean checkout: GDS, extraction, the timing ECO (`base_eco`, release 1.1's layout), the scan shift test and every sign-off check in both modes on that layout, and beside that sign-off the functional ECO `slice_tag` on it, its scan shift test and its own sign-off (`signoff/snowcap_mrf_slice_tag.toml`); then the views and reports of the `slice_tag` layout (about 4 hours on 8 threads) |
 | `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): early and late Liberty models and the SDC of each mode at SS and FF, the abstract LEF, GDS, netlist and SPEF, each read back, with every port of each model timed against the netlist |
 | `make reports` | Stage balance and result latency into `build/views/LAYOUT/`, clock reports at SS, TT and FF and worst-path reports into `build/reports/LAYOUT/` |
 | `make views-record` | The record of the views and reports (`snowcap_mrf_views.txt`), after both |
@@ -121,6 +121,7 @@ passes or fails in any other way.
 | `make eco-mutants` | Coverage and mutants of `signoff/snowcap_mrf_slice_tag.toml`, drawn on the copy (`build/signoff/slice_tag_mutants`) |
 | `make eco-trace-check` | Builds the testbench with a trace of every result on the frozen RTL and on the copy, runs the release's 11 runs on both, and fails unless each pair of traces is identical in cycle, tag and sums and not empty |
 | `make eco-test` | Every check of the copy above |
+| `make slice-tag` | The functional ECO on release 1.1's routed layout (`base_eco`), written as the flow variant `slice_tag`: one AND gate in front of each of the loader's four tag-valid flops on filler sites, a timing and pin-access check, and a route of the changed nets in a scratch design where every other net is held as fixed metal (`flow/eco_slice_tag.tcl`, `flow/eco_hold_nets.py`, `flow/eco_route.tcl`, `flow/eco_splice_nets.py`), then the final report, GDS, placement checks and pictures |
 
 The test command is `make ci`, run by `.ci/run`.
 
