@@ -511,11 +511,12 @@ or removed. The hand-off views of release 1.2 are built from the ECO's layout, t
    * - Clock tree
      - Unchanged
    * - Timing at the ports
-     - Expected to be unchanged, because the new gates sit on flop-to-flop paths inside the loader
+     - Unchanged, because the new gates sit on flop-to-flop paths inside the loader. Sign-off of the ECO reads the same
+       worst setup and hold slack at SS, TT and FF as release 1.1.
    * - Abstract (LEF)
-     - <LEF: to be measured>
+     - Written again from the ECO's layout, with the frozen pins and outline
    * - Liberty models
-     - <Liberty: to be measured>
+     - Characterized again from the ECO's layout, and never better than its flat timing at any port
    * - Masks
      - Every mask, because the new cells sit on the base layers
 
