@@ -180,6 +180,46 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,921 (70,034 placed)
      - 174.7 x 115.0 um core, 59.2%
+   * - ``eco1``
+     - ``06b1d04``'s patched copy; the ECO's router on the whole database
+     - ECO's first route pass, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 11,183 router violations
+     - 70,038 placed
+     - as ``full6``
+   * - ``eco2``
+     - as ``eco1``; every other net held as a special net, from ``.odb``
+     - ECO route, stopped at 2 to 5 violations; router crash on a shorter run
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 to 5 router violations
+     - 70,038 placed
+     - as ``full6``
+   * - ``eco3``
+     - as ``eco2``, from DEF; nets over the gates released (30 rerouted)
+     - ECO route
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 router violations
+     - 70,038 placed
+     - as ``full6``
+   * - ``eco4``
+     - ``ad5d0b4``, ECO ``slice_tag`` on ``full6``'s ``base_eco``; held nets released by the router's violations
+     - GDS, whole sign-off run of ``snowcap_mrf_slice_tag`` (``--record``)
+     - +17.99
+     - 0
+     - +6.40
+     - none
+     - 0
+     - 63,503 (70,038 placed)
+     - 174.7 x 115.0 um core, 59.2%
 
 Records:
 
@@ -202,3 +242,4 @@ Records:
    full5
    liberty
    full6
+   eco_slice_tag
