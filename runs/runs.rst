@@ -181,7 +181,7 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 63,921 (70,034 placed)
      - 174.7 x 115.0 um core, 59.2%
    * - ``eco1``
-     - ``06b1d04``'s patched copy; the ECO's router on the whole database
+     - working tree before ``06b1d04``; the ECO's router on the whole database
      - ECO's first route pass, stopped
      - not timed
      - not timed
@@ -220,6 +220,17 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (70,038 placed)
      - 174.7 x 115.0 um core, 59.2%
+   * - ``full7``
+     - ``2c4ca40``, one ``make signoff`` on a clean clone at the release bars; release 1.2, ECO ``slice_tag`` on
+       ``full6``'s layout
+     - GDS, both sign-off runs with ``--release``, views and reports
+     - +17.99
+     - 0
+     - +6.40
+     - none
+     - 0
+     - 63,503 (70,038 placed)
+     - 174.7 x 115.0 um core, 59.2%
 
 Records:
 
@@ -243,3 +254,4 @@ Records:
    liberty
    full6
    eco_slice_tag
+   full7

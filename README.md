@@ -5,74 +5,80 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/full5_final.png)
+![Routed layout](runs/slice_tag_final.png)
 
-The picture shows the routed design of run `full5`, the layout of releases 1.0 and 1.1: slice SRAMs on the west, the
-weight SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit in purple.
-The white strips in front of the SRAM pins were kept free of logic by placement blockages, and hold fill cells only.
+The picture shows the routed design of release 1.2, the layout of release 1.1 (run `full5`) with the ECO `slice_tag`:
+slice SRAMs on the west, the weight SRAM on the east, the lane in green, the window and slice logic in orange and the
+configuration unit in purple. The white strips in front of the SRAM pins were kept free of logic by placement blockages,
+and hold fill cells only. The ECO's four gates sit among the loader's flops, in the slice logic between the west SRAMs
+([runs/eco_slice_tag.rst](runs/eco_slice_tag.rst)).
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 is commit `3df3249`, and its figures are those of run `full6`: one
-`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `3df3249` with an empty `build/`. It built the
-GDS, passed sign-off's extraction, ran the ECO (which found nothing to repair and passed the routed database on
-unchanged), passed the scan shift test and sign-off of both modes (SIGNOFF PASS, 28 checks, `signoff/pending` empty),
-and built the hand-off views, whose seven read-backs passed, and the reports. The release run, `signoff run
-signoff/snowcap_mrf.toml -D layout=base_eco --release -j 8 --out build/signoff/release` on the same build, passed with
-nothing open and every figure within 2% of `runs/signoff.csv` (`SIGNOFF PASS snowcap_mrf: 29 passed`). Every stage's
-database has `full5`'s hash except global routing, whose log differs only in paths and run times, and the final database is byte for byte
-`full5`'s ([runs/full6.rst](runs/full6.rst)).
-Later commits touch only this README and `runs/`. Release 1.1 changes no RTL and no stage that makes the layout. It
-replaces the Liberty models with ones that are never better than flat timing at any port (doc/integration.rst,
-[runs/liberty.rst](runs/liberty.rst)), settles two open verification cases, adds TT to the clock report and leaves the
-flow's own IR analysis out. One of the two cases found a fault in the slice loader, listed under "Known fault" below.
+**Status: release 1.2, SIGNOFF PASS.** Release 1.2 is commit `2c4ca40`, and its figures are those of run `full7`: one
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `2c4ca40` with an empty `build/`. It built
+release 1.1's layout again (every stage's database has `full6`'s hash except global routing, whose log differs only in
+paths and run times, and its final database is byte for byte `full6`'s), and signed it off as `snowcap_mrf` (`SIGNOFF
+PASS snowcap_mrf: 29 passed`). Beside that sign-off it made the ECO `slice_tag` on that layout, flushed its scan chains
+and signed it off as `snowcap_mrf_slice_tag` (`SIGNOFF PASS snowcap_mrf_slice_tag: 30 passed`), with `[frozen]` passing
+and its targets met. Both sign-offs ran at the release bars (`--release`), with nothing open and every figure within 2%
+of `runs/signoff.csv`. The hand-off views and reports were then built from the ECO's layout. The run took 3 h 25 min
+([runs/full7.rst](runs/full7.rst)). Later commits touch only this README and `runs/`.
 
-Release 1.0 is commit `d0403f2` (layout of run `full5`, made at `5c052ee`). To build it, clone the repository, run
-`git checkout d0403f2` and then `make signoff NUM_CORES=8` with an empty `build/`.
+Release 1.2 fixes the slice loader's stale tags (section "ECO slice_tag" below) with a functional ECO on release 1.1's
+routed layout. The RTL of `rtl/` stays release 1.1's, frozen, and the fix is a patch in `eco/slice_tag/` that make
+applies to a copy. The ECO keeps release 1.1's ports, pins, outline, placement and clock tree, adds four gates on
+filler sites and routes 14 nets again, so its timing, power and IR drop equal release 1.1's. Its new cells sit on the
+base layers, so a parent that has taped out with release 1.1 needs every mask again (doc/integration.rst, "Release
+1.2").
+
+Release 1.1 is commit `3df3249` (run `full6`) and release 1.0 is commit `d0403f2` (layout of run `full5`). To build
+either, clone the repository, check out its commit and run `make signoff NUM_CORES=8` with an empty `build/`.
 
 ## Targets and measured results
 
-Figures are from the sign-off step of `full6`'s `make signoff` at `3df3249` (`signoff run signoff/snowcap_mrf.toml -D
-layout=base_eco -j 8 --record`), which the release run repeated, unless the row names another source. They equal
-`full5`'s, since the layout is the same.
+Figures are from the sign-off of `snowcap_mrf_slice_tag` in `full7`'s `make signoff` at `2c4ca40` (`signoff run
+signoff/snowcap_mrf_slice_tag.toml -j 7 --release`), with release 1.1's beside them from the sign-off of `snowcap_mrf`
+in the same run, unless the row names another source.
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| Function bit-exact with the reference model | 11 of 11 bench runs pass; the same runs pass on the synthesized and routed netlists. `test=jumps` fails (known fault below) | sign-off; `make known-misses` |
-| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | bench `test=workload` |
-| Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | `make latency-report` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 63,921 cells at synthesis at `LANES = 1`; 70,034 placed | `full6`; 97,911 at `LANES = 2` in an earlier trial synthesis ([runs](runs/runs.rst)) |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | sign-off |
-| Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | sign-off |
-| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | `make stage-balance-final` |
-| SLVT at most 25% of cells | 21.6% | `scripts/slvt_share` |
-| Starting utilization 56%, outline 3:2 | 56.24% at the floorplan; die 179.010 x 119.340 um (21,363 um2, aspect 1.500), core 174.690 x 115.020 um | `scripts/utilization`, sign-off goals |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 21.0 ps | sign-off |
-| Clock pin slew at most 60 ps at TT | 31.99 ps worst of 5,344 pins; clock skew 59.1 ps | sign-off |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,876 um; 0 router and 0 DRC violations | sign-off |
-| Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | sign-off |
-| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off |
-| Mutants: 85% overall, 70% in control | 93.3% overall (28 of 30), 95.0% in control (19 of 20), with the held-open exp2 gate set aside by rule; the release run counted that gate as a survivor (90.0%, 27 of 30); the survivors and their reasons in doc/verification.rst; `make gate-checks` catches the held-open gate | sign-off |
-| Clock gating | every lane and window gate idle while its unit is, in all 11 runs | `make gate-checks`, in CI at the release commit (not part of `make signoff`) |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | `make scan-flush LAYOUT=base_eco` inside `full6`'s `make signoff` |
-| Electrical rules (slew 320 ps) | pass at SS, TT and FF | sign-off |
-| LVS | pass | sign-off |
-| Locked limits | `signoff lock` passes | sign-off |
-| GDS, LEF, Liberty, netlist, SPEF, SDC | built and each read back in a fresh session, 7 of 7 | `make views` inside `full6`'s `make signoff` |
-| Liberty models never better than flat timing | pessimistic at every port, by 1.30 to 6.22 ps at SS and 0.64 to 6.92 ps at FF (584 slacks at each corner); the 1.0 models read up to 134.2 ps better | `make views` inside `full6`'s `make signoff` |
+| Target (specification) | Release 1.2 (`slice_tag`) | Release 1.1 (`base_eco`) | Source |
+|---|---|---|---|
+| Function bit-exact with the reference model | 12 of 12 bench runs pass, `test=jumps` included; the same runs pass on the synthesized and routed netlists | 11 of 11 pass; `test=jumps` fails at entry 69 on the frozen RTL, as listed | sign-off; `make known-misses` |
+| Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | 26.00 | bench `test=workload` |
+| Latency at most 43 + interval (69 at one lane), constant | 59 cycles on each of 1,024 indices, on the routed netlist | 59 on each | `make latency-report` in `full7`'s `make signoff` |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 70,038 placed (63,503 at the patched copy's synthesis) | 70,034 placed (63,921 at synthesis) | sign-off; 97,911 at `LANES = 2` in an earlier trial synthesis ([runs](runs/runs.rst)) |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +17.99 ps (TT +194.9 ps, FF +257.1 ps), TNS 0 | the same | sign-off |
+| Hold at SS, TT and FF | +6.40 ps at FF, +11.7 ps at TT, +23.6 ps at SS | the same | sign-off |
+| Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages, 18.0 to 67.8 ps, propagated clocks | the same | `make stage-balance-final` in `full7`'s `make signoff` |
+| SLVT at most 25% of cells | 21.6% | 21.6% | `scripts/slvt_share` |
+| Starting utilization 56%, outline 3:2 | die 179.010 x 119.340 um (21,363 um2, aspect 1.500), core 174.690 x 115.020 um, 59.25% after the ECO | 56.24% at the floorplan, same outline | `scripts/utilization`, sign-off goals |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 21.0 ps | the same | sign-off |
+| Clock pin slew at most 60 ps at TT | 31.99 ps worst of 5,344 pins; clock skew 59.1 ps | the same | sign-off |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 252,886 um; 0 router and 0 DRC violations | 252,876 um; 0 and 0 | sign-off |
+| Static IR drop at most 3% (grid designed for 2%) | 1.675% (estimate: typical SRAM views), at 60.15 mW | the same | sign-off |
+| Coverage 90% of lines and branches | 100% of lines, 98.3% of branches, on the patched copy | the same on the frozen RTL | sign-off |
+| Mutants: 85% overall, 70% in control | 93.3% (28 of 30) and 95.0% (19 of 20) on the patched copy, the held-open exp2 gate set aside by rule; the same three survivors | 93.3% (28 of 30) and 95.0% (19 of 20), the held-open exp2 gate set aside by rule | sign-off at the release bars |
+| ECO: 4 cells added, none removed, moved or resized, at most 14 nets rerouted | 4, 0, 0, 0 and 14; ports, pins, pin order, outline, clock tree and placement of release 1.1 kept | not an ECO | sign-off `frozen` and goals |
+| Clock gating | every lane and window gate idle while its unit is, in all 12 runs of the patched copy | in all 11 runs | `make eco-gate-checks`, `make gate-checks` (CI), not part of `make signoff` |
+| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains (639 x 7, 638, 233), all flushed and read back | the same | `make scan-flush` in `full7`'s `make signoff` |
+| Electrical rules (slew 320 ps) | pass at SS, TT and FF | pass | sign-off |
+| LVS | pass | pass | sign-off |
+| Locked limits | `signoff lock` passes | passes | sign-off |
+| GDS, LEF, Liberty, netlist, SPEF, SDC | built from the `slice_tag` layout and each read back in a fresh session, 7 of 7; the LEF is byte for byte release 1.1's, and the Liberty tables differ by at most 0.0068 ps | built from `base_eco` by `full6` | `make views` in `full7`'s `make signoff` |
+| Liberty models never better than flat timing | pessimistic at every port, by at least 1.30 ps at SS and 0.64 ps at FF (584 slacks at each corner) | at least 1.30 ps at SS and 0.64 ps at FF (`full6`) | `make views` in `full7`'s `make signoff` |
 
-`signoff/pending` is empty, so sign-off has no open item. The known fault below lies outside sign-off's bench runs, and
-it is listed here, in doc/verification.rst and by `make known-misses`. `runs/signoff.csv` holds the figures that the sign-off of
-`full6` recorded (`--record`); they are byte for byte those of `full4` and `full5`.
+`signoff/pending` is empty, so neither configuration has an open item. `runs/signoff.csv` holds the figures that each
+configuration recorded (`--record`): `snowcap_mrf`'s from `full6`, `snowcap_mrf_slice_tag`'s from the trial ECO `eco4`
+([runs/eco_slice_tag.rst](runs/eco_slice_tag.rst)), and `full7`'s release runs compared their figures with them.
 
-## Known fault
+## ECO slice_tag
 
-The slice loader takes the lowest free buffer. When a run of indices all lie on the last slice of their passes, one
-buffer is never chosen and keeps its tag. At an age of 2,048 stream positions the free test reads it as new and never
-frees it, and at 4,096 its tag matches a needed slice, so a voxel reads the stale slice. `test=jumps` reaches this over
-4,144 slices and fails at entry 69 (doc/verification.rst, "Slice tag age"). No run of the specification's workload
-comes near it: the largest tag age in the other runs is 300. The RTL of this release is unchanged. A loader that clears
-the tag of a buffer once its slice is older than `S - 1` passes every run, `test=jumps` included, on a copy of the RTL,
-and the fix is planned as an ECO on the released layout. `make known-misses` runs `test=jumps` in CI and fails if it
-passes or fails in any other way.
+The slice loader takes the lowest free buffer. In release 1.1, when a run of indices all lie on the last slice of their
+passes, one buffer is never chosen and keeps its valid tag. At an age of 2,048 stream positions the free test reads it
+as new and never frees it, and at 4,096 its tag matches a needed slice, so a voxel reads the stale slice. `test=jumps`
+reaches this over 4,144 slices and fails at entry 69 (doc/verification.rst, "Slice tag age"). The ECO clears the valid
+bit of every buffer that the free test marks free, one cycle later, which bounds the age of a valid tag at 1,023
+(doc/spec.rst, "Slice window"). On the patched copy every bench run passes, `test=jumps` included, and the release's 11
+runs give the same results in the same cycles as release 1.1 (`make eco-trace-check`). `make known-misses` still runs
+`test=jumps` on the frozen RTL, where it must fail at entry 69 as listed.
 
 ## Estimates, and what was not run
 
@@ -84,14 +90,15 @@ passes or fails in any other way.
   SRAMs as black boxes, and does not judge 21,048 markers in 17 rules that stock blocks break too. The kit has no
   antenna rules.
 - The equivalence and RTL checks compare the netlists with `scan_en = 0` and leave the scan outputs out; `make
-  scan-flush` tests the chains. Two of 16,612 compare points rest on 20,000 random cycles, not a proof.
+  scan-flush` tests the chains. Some compare points of the RTL check rest on random cycles, not a proof.
 - The Liberty models carry a margin of 3.5 ps on every arc for the RC line from each clock pin to its first buffers,
   which a Liberty pin cannot carry. They are compared with flat timing only under the driver and load of the block's
   constraints (doc/integration.rst, [runs/liberty.rst](runs/liberty.rst)).
-- Four mutants survive, each with its reason in doc/verification.rst.
-- The ECO's repair path last changed a signed-off layout in run `full3`; `full5` and `full6` needed none. Run again on `full4`'s
-  layout with its no-violation rule off, it added 5 hold buffers and routed them clean in four passes (runs/full5.rst);
-  that layout was not signed off.
+- Three mutants survive, and a fourth, the held-open exp2 gate, is set aside by rule in some draws, each with its reason
+  in doc/verification.rst.
+- The timing ECO's repair path (`make eco`) last changed a signed-off layout in run `full3`; `full5` to `full7`
+  needed none.
+- No run builds a tag age near the ECO's bound of 1,023; `test=jumps` reaches 4,096 on the frozen RTL.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
   Sign-off's IR check is the only IR figure.
 
