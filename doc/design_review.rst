@@ -262,3 +262,28 @@ review's findings.
      - Sign-off's own bars, with the flow's margins unchanged (10, 15, 25 and 8 ps). The worst slacks are reported
        beside release 1.2's.
      - Sign-off of the release run, and the README's table.
+
+The routed runs of release 2.0 gave two more findings, rows 26 and 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - An ``ICGx8DC`` gate broke the deck's V1 corner spacing (V1.S.2) at its clock pin in runs ``r2a`` and ``r2b``,
+       with the router's access via 4 nm from a V1 drawn in the cell's pin, which the router does not check.
+     - high
+     - The ``ICG*DC`` masters are left out of the tree's and the ECO's gate sizes; the largest gate is ``ICGx5``.
+     - Sign-off's drc of the release run.
+   * - 27
+     - Routing moves the branch means against the tree stage's estimate: run ``r2a`` read its worst branch within
+       11 ps at the tree stage and +13.9 ps at SS on sign-off's extraction, against the 10 ps bar.
+     - medium
+     - The timing ECO sizes the gate and leaves of each branch more than 5 ps off on sign-off's extraction, and
+       centres the ungated branches on the gated offsets that remain (``flow/branch_eco.tcl``).
+     - Clock report at SS, TT and FF of the release run.

@@ -263,11 +263,13 @@ Every register of ``clk_core`` is reached through the same cells:
 
 The quarters and the sixteen tap clusters come from recursive bisection of the register positions at the median of
 the wider side, so every cluster holds 319 or 320 registers. A branch is one first cell with its leaves. Each gate of the
-RTL whose registers number more than 160 is copied, each copy on the gate's own enable and test enable, and its
-registers are split among the copies by bisection, so that no first cell drives more than eight leaves. The ungated
+RTL whose registers number more than 84 is copied, each copy on the gate's own enable and test enable, and its
+registers are split among the copies by bisection, so that no first cell drives more than four leaves. The ungated
 registers of each tap cluster are grouped the same way under buffers. Each branch is fed from the nearest tap that
-feeds fewer than six branches, largest branches first, and each tap then moves to the centroid of its branches. In run
-``r2a`` this gave 75 branches (60 gates and copies, 15 buffers) and 246 leaves.
+has room, ``ceil(branches / 16) + 1`` branches at most, largest branches first, and each tap then moves to the
+centroid of its branches. Release 2.0 first copied gates over 160 registers, up to eight leaves a first cell: run
+``r2a`` had 75 branches (60 gates and copies, 15 buffers) and 246 leaves, and sized 11 of its gates to ``ICGx8DC``,
+which is no longer used (below). Tree trial ``r2d``, at 84, has 112 branches (96 gates and copies) and 246 leaves.
 
 A first cell for ungated registers is a buffer. A gate master with its enable tied on would track the gates better
 across corners, but the timer then passes no edge through it and leaves its registers untimed. The buffer is matched
@@ -277,8 +279,8 @@ Leaves and branches are sized from the slew target of 50 ps at the clock pins at
 0.46 fF, and the leaf nets of run ``r2a`` hold about 1.4 um of wire for each register, at 0.17 fF/um. At 28 registers
 a ``BUFx12`` leaf therefore sees about 20 fF, for which its table gives about 30 ps of output slew at SS from a 30 ps
 input, and the rest of the 50 ps is left for the wire's own RC and the error of the placement estimate. A first cell
-drives at most eight leaf inputs of about 1.2 fF each and the wire to them, 20 to 30 fF, within the range of the larger
-gate masters.
+drives at most four leaf inputs of about 1.2 fF each and the wire to them, about 15 fF, within the range of ``ICGx3``
+to ``ICGx5``.
 
 ``flow/clock_balance.tcl`` then sizes the tree to one mean arrival at SS. It gives each tap the size whose output
 comes nearest the mean of the taps, and each branch the first-cell and leaf sizes whose mean register arrival comes
@@ -287,6 +289,21 @@ down to the eight registers of an SRAM address gate, would arrive early at every
 also take the RVT ``ICGx1``, ``ICGx2``, ``BUFx2``, ``BUFx3`` and ``BUFx4``. The SRAM clock buffers are sized to arrive
 5 ps after the register mean. A size change moves only the pins of one cell, so the balance estimates the nets of
 that cell again and lets the timer update incrementally, and the whole design is estimated again after each round.
+The gate masters are ``ICGx1`` to ``ICGx5``. The ``ICG*DC`` masters are not used: their pins are drawn with M2 straps
+and V1s of their own, and in runs ``r2a`` and ``r2b`` the router put its access via on the M1 of an ``ICGx8DC`` clock
+pin 4 nm from one of those V1s, which breaks the V1 corner spacing of the deck (V1.S.2, 23 nm) while the router, which
+does not check that rule, reported the pin clean.
+
+Routing moves each branch's mean by some picoseconds against the placement estimate: in run ``r2a`` the worst branch
+read within 11 ps of the mean at the tree stage and +13.9 ps at SS on the routed layout. The balance is therefore
+finished on the routed database, in the timing ECO of ``make signoff``, with sign-off's own extraction at SS and FF
+(``flow/branch_eco.tcl``). Each gated branch of ``clk_core`` whose register mean at SS lies more than 5 ps from the
+mean of the ungated registers (``BRANCH_ECO_THRESHOLD``, half the 10 ps bar, for what the new wires of the resized
+cells move) gets its gate, its leaves and its gate again sized to the ungated mean, with every clock pin at most 45 ps.
+Where the gated offsets that remain are not centred on zero, because a gate is at its largest or smallest size, the
+ungated branches are sized to the centre of their range, and the next round fits the gated branches again, up to four
+rounds (``BRANCH_ECO_ROUNDS``). Only the resized cells' nets are routed again. The clock report of the signed-off
+layout gives the result at SS, TT and FF.
 
 The SRAM clock pins are handled as in release 1.1. Each gets a buffer of its own in the open row in front of the
 SRAM's pin edge, fed from the nearest first cell of ungated registers, so that it sits one leaf below the branch like

@@ -1,9 +1,12 @@
 # Clock branch balance of clk_core
 
 # Masters that each kind of clock cell may take. The few RVT sizes serve the smallest branches, which would otherwise
-# arrive early at every LVT size.
-set ::gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-    ICGx8DC_ASAP7_75t_L}
+# arrive early at every LVT size. The ICG*DC gates are left out: their pins are drawn with M2 straps and V1s of their
+# own, and in runs r2a and r2b the router put its access via on the M1 of an ICGx8DC's CLK pin 4 nm beside one of those
+# V1s, which breaks the deck's V1 corner spacing (V1.S.2, 23 nm) while the router, which does not check that rule,
+# reported the pin clean.
+set ::gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx5_ASAP7_75t_L}
 set ::first_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -81,7 +81,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_UNGATED_BUFFER = BUFx6f_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_LEAF_SIZE = 28
-export CLOCK_BRANCH_SIZE = 160
+# A gate with more registers than a branch takes is copied, so that a first cell drives at most four leaves, within
+# the reach of ICGx5, the largest gate used (flow/clock_balance.tcl). With 160, up to eight leaves, runs r2a and r2b
+# sized 11 gates to ICGx8DC; without it, tree trial r2c read a skew of 40.9 ps at SS, and r2d, with 84, 29.4 ps.
+export CLOCK_BRANCH_SIZE = 84
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_OFFSET = 5
 export CLOCK_BALANCE_ROUNDS = 2
@@ -97,6 +100,14 @@ export PORT_HOLD_MARGIN = 25
 # The ECO's clock pin slew target at SS on extracted parasitics (flow/clock_slew.tcl), for sign-off's 60 ps at TT
 export CLOCK_SLEW_TCL = $(FLOW_DIR)/clock_slew.tcl
 export ECO_CLOCK_SLEW_TARGET = 66
+# The ECO sizes the gate and leaves of each clk_core branch whose register mean at SS lies more than 5 ps from the
+# ungated mean on sign-off's extraction (flow/branch_eco.tcl): half the target's 10 ps, for what the new wires of the
+# resized cells move. Its clock pin slew limit is the tree's 50 ps at SS: the 5 ps that the tree stage keeps below it
+# are for the placement estimate, which the ECO does not use.
+export BRANCH_ECO_TCL = $(FLOW_DIR)/branch_eco.tcl
+export BRANCH_ECO_THRESHOLD = 5
+export BRANCH_ECO_ROUNDS = 4
+export BRANCH_ECO_SLEW_LIMIT = 50
 # Repair slew to 80% of the limit: with the estimates of global routing, run full1 left 16 pins over 320 ps at
 # sign-off's FF corner (worst 362.5 ps) where the flow saw one.
 export SLEW_MARGIN = 20

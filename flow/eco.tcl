@@ -185,9 +185,10 @@ set slew_limit 320
 # a clean layout only costs a new route: in run full4 five hold buffers for a hold slack of +6.4 ps took the router
 # four passes and 53 minutes (294, 290, 290, then 0 violations).
 source $::env(CLOCK_SLEW_TCL)
+source $::env(BRANCH_ECO_TCL)
 set violations [list setup [expr {[sta::worst_slack_cmd max] < 0}] hold [expr {[sta::worst_slack_cmd min] < 0}] \
     slew [llength [slew_violators $slew_limit]] clock_slew [llength [clock_slew_violators $::env(ECO_CLOCK_SLEW_TARGET)]] \
-    scan_out $scan_buffers]
+    scan_out $scan_buffers branch [llength [unbalanced_branches $::env(BRANCH_ECO_THRESHOLD)]]]
 puts "ECO: violations $violations"
 if {[lsearch -exact -not [lmap {name count} $violations {set count}] 0] < 0} {
     puts "ECO: nothing to repair, so the routed database passes on unchanged"
@@ -196,6 +197,8 @@ if {[lsearch -exact -not [lmap {name count} $violations {set count}] 0] < 0} {
     file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
     exit
 }
+# Balance the clock branches first, so that the repairs below see the clock arrivals that the layout will have
+puts "ECO: [balance_routed_branches $::env(BRANCH_ECO_THRESHOLD) $::env(BRANCH_ECO_SLEW_LIMIT) $::env(BRANCH_ECO_ROUNDS)] clock cells resized for clock branch balance"
 set split [split_slew_nets [expr {$slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] $slew_limit]
 puts "ECO: $split buffers split the nets over the slew target"
 puts "ECO: [upsize_clock_drivers $::env(ECO_CLOCK_SLEW_TARGET)] clock drivers upsized for clock pin slew"
