@@ -207,3 +207,86 @@ passes (11,506, 1,142, 598, 28, then 0) in 30 minutes. Sign-off's DRC check alon
 signoff/snowcap_mrf.toml --only drc -D layout=r2b``) found the same V1.S.2 marker as in ``r2a``, at (113.51, 35.27) um on
 the clock pin of ``u_config_core.u_taken_gate.u_icg``, so limiting the clock rule to M4 to M7 did not remove it. No other
 sign-off check was run on ``r2b``.
+
+Trials ``r2c`` and ``r2d``
+--------------------------
+
+Both trials are the flow's CTS stage on ``r2b``'s placed database (``3_place.odb``, release 2.0's placement) at the
+scripts of commit ``3afb1e1``, on 4 threads, measured with ``scripts/clock_report.tcl`` on placement estimates
+(``CLOCK_SPEF=placement``, as ``make clock-report-tree``). ``r2c`` leaves the ``ICG*DC`` gates out of the sizes, whose
+clock pin broke V1.S.2 in ``r2a`` and ``r2b`` (``doc/design_review.rst``, row 26), and keeps gate copies at 160
+registers; ``r2d`` copies gates above 84 registers, so that no first cell drives more than four leaves.
+
+.. list-table:: Tree stage of ``r2c`` and ``r2d``, placement estimates, after the balance and timing repair (ps)
+   :header-rows: 1
+
+   * - Figure
+     - ``r2b`` (160, with ``ICGx8DC``)
+     - ``r2c`` (160)
+     - ``r2d`` (84)
+     - Bar
+   * - Branches (gates and copies), leaves
+     - 75 (60), 246
+     - 75 (60), 246
+     - 112 (96), 246
+     -
+   * - ``clk_core`` late arrival at SS, min to max
+     - 301.8 to 328.7
+     - 294.5 to 335.4
+     - 300.0 to 329.5
+     -
+   * - ``clk_core`` mean late arrival at SS / TT / FF
+     - 315.0 / 246.2 / 207.0
+     - 317.7 / - / -
+     - 310.3 / 243.3 / 205.1
+     - 327.9 at SS
+   * - ``clk_core`` skew at SS / TT / FF
+     - 27.0 / 24.7 / 25.9
+     - 40.9 / - / -
+     - 29.4 / 25.3 / 28.4
+     - 39.9, 36.5, 34.0
+   * - Worst branch against the ungated mean, SS / TT / FF
+     - -10.3 / -10.5 / -11.0
+     - +20.2 / - / -
+     - +18.4 / +16.1 / +15.8
+     - 10
+   * - SRAM clocks against the register mean, SS / TT / FF
+     - +3.3 to +9.8 / -1.5 to +8.6 / -4.8 to +8.1
+     - -
+     - +2.0 to +5.5 / -0.8 to +8.4 / -2.9 to +4.9
+     - 0 to 15, 12, 10 late
+   * - ``clk_cfg`` mean late arrival at SS / TT / FF
+     - 193.9 / 138.9 / 108.0
+     - 193.9 / - / -
+     - 193.9 / 138.9 / 108.0
+     - within 5 of 196.2, 140.3, 109.0
+   * - Setup and hold after repair
+     - +8.93, +14.21
+     - +9.09, +14.93
+     - +8.81, +13.46
+     -
+   * - Hold buffers of the repair after the tree
+     - 1,795
+     - 1,834
+     - 1,741
+     -
+
+The ``r2b`` column is ``r2a``'s tree stage, which ``r2b`` repeated (above). ``r2c`` and ``r2d`` were measured at SS
+only for ``r2c`` and at all three corners for ``r2d``. Without ``ICGx8DC``, the branches that ``r2b`` had sized to it
+come out late on the estimate, and ``r2c``'s skew misses the bar. With the smaller branches of ``r2d`` the skew is
+back within the bar. Its worst branches (``u_config_core.taken_clk`` at SS, the lane's ``curvature_clk`` at TT and FF,
+and the lane's ``params_clk``) are gates that ``r2b`` had sized to ``ICGx8DC``, and which read early on ``r2a``'s routed
+layout (-6.1, -5.2 and -9.0 ps at SS), so the estimate is pessimistic for them. Routing moves every branch by some
+picoseconds against the estimate either way, and the balance is finished on the routed layout by the timing ECO
+(``flow/branch_eco.tcl``). ``r2d`` is the tree of release 2.0. It met the tree-stage bars of insertion, skew and
+``clk_cfg``; it missed the branch balance, which is judged on the routed layout, and its SRAM clocks arrive up to 0.8 ps
+at TT and 2.9 ps at FF before the register mean, where ``r2b``'s arrived up to 1.5 and 4.8 ps before it.
+
+The branch ECO was tried on ``r2b``'s routed database with the flow's own extraction (``6_final.spef``) at both corners,
+without routing. Sizing the leaves alone left 19 of 37 branches outside 5 ps: the early branches are held by the slew
+limit, and a late branch's larger leaves load its gate. Sizing the gate, the leaves and the gate again, in rounds,
+brought the gated branches from -11.8 to +12.7 ps to -6.0 to +11.1 ps of the ungated mean at SS. The last late
+branches (``u_window/active_clk`` +11.1, a branch of six leaves, and copies of the window gates) were ``ICGx5`` at
+their largest size, which the smaller branches of ``r2d`` relieve. Sizing the ungated branches to the centre of the
+gated offsets moved the ungated mean by only 0.4 ps, because most ungated first cells were already at their smallest
+size.
