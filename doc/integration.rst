@@ -499,14 +499,14 @@ Release 2.0
 -----------
 
 Release 2.0 is built again from the RTL, which now holds the loader fix of release 1.2, and has a clock tree of
-``clk_core`` designed for a short and balanced insertion (see :doc:`spec`, "Clock tree"). It is not released yet. The
-figures below come from its first routed layout, run ``r2a``, and the release run will replace them.
+``clk_core`` designed for a short and balanced insertion (see :doc:`spec`, "Clock tree"). Its views come from the
+release run ``r2r`` at commit ``3afb1e1`` (``make signoff`` on a clean clone, ``SIGNOFF PASS`` at the release bars).
 
-The insertion delay of ``clk_core`` is shorter by about 75 ps at SS, so your tree must be balanced again to the new
-arrivals, or the port budgets no longer hold. Take the late mean of the table below as the clock pin's insertion delay
-at each corner. ``clk_cfg`` moves by less than 3 ps.
+The insertion delay of ``clk_core`` is shorter by 81.9 ps at SS, 52.3 ps at TT and 35.9 ps at FF, so the parent must
+balance its tree again to the new arrivals, or the port budgets no longer hold. Take the late mean of the table below
+as the clock pin's insertion delay at each corner. ``clk_cfg`` moves by less than 2 ps.
 
-.. list-table:: Clock arrival at the registers of run ``r2a`` (ps), ``make clock-report`` on sign-off's extraction
+.. list-table:: Clock arrival at the registers of run ``r2r`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
 
    * - Clock
@@ -522,63 +522,63 @@ at each corner. ``clk_cfg`` moves by less than 3 ps.
    * - ``clk_core``
      - SS
      - 5,111
-     - 230.5
-     - 245.5
-     - 267.5
-     - 37.0
-     - 194.5
-     - 205.7
-     - 222.1
+     - 227.4
+     - 238.9
+     - 251.4
+     - 24.0
+     - 191.4
+     - 200.1
+     - 212.6
    * - ``clk_cfg``
      - SS
      - 233
-     - 164.1
-     - 176.8
-     - 186.3
-     - 22.2
-     - 142.6
-     - 150.2
-     - 156.8
+     - 165.3
+     - 177.9
+     - 187.0
+     - 21.7
+     - 143.7
+     - 151.2
+     - 157.6
    * - ``clk_core``
      - TT
      - 5,111
-     - 172.2
-     - 184.7
-     - 197.9
-     - 25.7
-     - 146.2
-     - 155.6
-     - 165.5
-   * - ``clk_cfg``
-     - TT
-     - 233
-     - 118.8
-     - 126.8
-     - 133.8
-     - 15.0
-     - 103.5
-     - 108.2
-     - 113.2
-   * - ``clk_core``
-     - FF
-     - 5,111
-     - 139.3
+     - 170.4
+     - 178.7
+     - 189.4
+     - 19.0
+     - 144.4
      - 150.6
-     - 159.2
-     - 19.9
-     - 118.7
-     - 127.6
-     - 134.4
+     - 161.1
+   * - ``clk_cfg``
+     - TT
+     - 233
+     - 119.5
+     - 127.3
+     - 133.8
+     - 14.3
+     - 104.1
+     - 108.7
+     - 113.3
+   * - ``clk_core``
+     - FF
+     - 5,111
+     - 138.1
+     - 145.1
+     - 155.0
+     - 16.9
+     - 117.3
+     - 123.0
+     - 132.2
    * - ``clk_cfg``
      - FF
      - 233
-     - 93.8
-     - 99.1
-     - 104.9
-     - 11.1
-     - 80.9
-     - 85.3
-     - 89.5
+     - 94.2
+     - 99.3
+     - 104.5
+     - 10.3
+     - 81.3
+     - 85.4
+     - 89.2
 
 .. list-table::
    :header-rows: 1
@@ -586,20 +586,25 @@ at each corner. ``clk_cfg`` moves by less than 3 ps.
    * - Item
      - Release 2.0 against release 1.2
    * - Ports, pins and pin order
-     - Unchanged. ``make views`` holds the new abstract to release 1.2's listing.
+     - Unchanged: ``make views`` of ``r2r`` held the new abstract to release 1.2's listing (``make abstract-check``,
+       outline and all 297 pins equal)
    * - Outline
-     - Unchanged
+     - Unchanged, 179.010 x 119.340 um
    * - Clock arrival at the registers
-     - ``clk_core`` earlier by 75.3, 46.3 and 30.4 ps at SS, TT and FF (late mean), ``clk_cfg`` by 2.5, 1.7 and 1.3 ps
+     - ``clk_core`` earlier by 81.9, 52.3 and 35.9 ps at SS, TT and FF (late mean), ``clk_cfg`` by 1.4, 1.2 and 1.1 ps
    * - Liberty models
-     - Characterized from the new layout, so the clock-pin arcs and every port's setup, hold and clock-to-output
-       carry the new arrivals
+     - Characterized from the new layout, one corner a session, so the clock-pin arcs and every port's setup, hold and
+       clock-to-output carry the new arrivals; the read-back found every port of each model 3.0 to 4.1 ps more
+       pessimistic than flat timing at SS and FF
    * - Port timing
-     - The budgets of "Port budgets" hold once your tree is balanced to the new arrivals
+     - The budgets of "Port budgets" hold once the parent's tree is balanced to the new arrivals
    * - Scan chains
      - Same count, ports and domains, with a new order of the flops (the manifest of the layout)
    * - Masks
      - Every mask, because the block is placed and routed again
+
+One item of the release run stays open: the timing ECO's detailed route ended with 50 violations in the router's own
+report, which sign-off's routing, LVS and sampled DRC checks do not show (README, "Status").
 
 Release 1.2
 -----------

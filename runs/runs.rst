@@ -242,6 +242,17 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 1
      - 63,503 (67,070 placed)
      - 174.7 x 115.0 um core, 57.9%
+   * - ``r2r``
+     - ``3afb1e1``, one ``make signoff`` on a clean clone at the release bars; release 2.0, the designed tree with gate
+       copies above 84 registers and the branch ECO
+     - GDS, one sign-off run with ``--release``, views and reports
+     - +13.91
+     - 0
+     - +8.49
+     - none
+     - 0
+     - 63,503 (67,041 placed)
+     - 174.7 x 115.0 um core, 57.9%
 
 Records:
 
@@ -269,3 +280,4 @@ Records:
    baseline_1_2
    tree_trials
    r2a
+   r2r

@@ -205,7 +205,9 @@ and not as a signed-off run. Global routing's repair ended at -0.18 ps of setup 
 ``r2a``, and added 79 hold buffers (75 in ``r2a``). The detailed router ended with 0 violations after four optimization
 passes (11,506, 1,142, 598, 28, then 0) in 30 minutes. Sign-off's DRC check alone on ``r2b``'s layout (``signoff run
 signoff/snowcap_mrf.toml --only drc -D layout=r2b``) found the same V1.S.2 marker as in ``r2a``, at (113.51, 35.27) um on
-the clock pin of ``u_config_core.u_taken_gate.u_icg``, so limiting the clock rule to M4 to M7 did not remove it. No other
+the clock pin of ``u_config_core.u_taken_gate.u_icg``, so limiting the clock rule to M4 to M7 did not remove it. The
+check runs the deck on 44 of the die's 216 windows; two more draws (``--seed 2`` and ``--seed 3``) found no marker in
+their windows. The other gates also carry a V1 in their ``CLK`` pin, but no draw found a marker at one. No other
 sign-off check was run on ``r2b``.
 
 Trials ``r2c`` and ``r2d``
@@ -290,3 +292,10 @@ branches (``u_window/active_clk`` +11.1, a branch of six leaves, and copies of t
 their largest size, which the smaller branches of ``r2d`` relieve. Sizing the ungated branches to the centre of the
 gated offsets moved the ungated mean by only 0.4 ps, because most ungated first cells were already at their smallest
 size.
+
+``r2d`` then went on through global and detailed routing and the final stage on 4 threads, beside the release run and
+as a preview of it (the release run's tree stage read the same slacks, +8.81 and +13.46 ps). The detailed router ended
+with 0 violations after four optimization passes (11,456, 1,016, 522, 18, then 0) in 88 minutes. Sign-off's DRC
+check alone on its layout, in three draws of 44 windows each (``signoff run signoff/snowcap_mrf.toml --only drc -D
+layout=r2d``, with no seed, ``--seed 2`` and ``--seed 3``), found no marker.
+
