@@ -263,7 +263,7 @@ review's findings.
        beside release 1.2's.
      - Sign-off of the release run, and the README's table.
 
-The routed runs of release 2.0 gave two more findings, rows 26 and 27.
+The routed runs of release 2.0 gave three more findings, rows 26 to 28.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,13 @@ The routed runs of release 2.0 gave two more findings, rows 26 and 27.
      - The timing ECO sizes the gate and leaves of each branch more than 5 ps off on sign-off's extraction, and
        centres the ungated branches on the gated offsets that remain (``flow/branch_eco.tcl``).
      - Clock report at SS, TT and FF of the release run.
+   * - 28
+     - The timing ECO of run ``r2r`` ended its detailed route at 50 markers in the router's own report, which the
+       ECO did not judge: 45 spacing markers of the tree builder's double-spacing rule on ``clk_cfg`` root nets on M1
+       and M2, three shorts between resized clock cells' pins and wires that the ECO had kept, and five more on M3 to
+       M5. Sign-off's deck, which runs in windows, and its routing and lvs checks showed none.
+     - high
+     - The tree builder's root nets take the rule of the ``clk_core`` tree, which leaves M1 to M3 out; the ECO drops
+       the wires of every net whose M1 or M2 guide overlaps a changed cell before it routes, drops the nets at any
+       marker and routes again, up to three routes, and fails on any marker left (``flow/eco.tcl``, FLW-0923).
+     - The ECO log and ``eco_route_drc.rpt`` of the release run.

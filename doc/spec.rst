@@ -313,7 +313,10 @@ delay adds a picosecond of hold buffering on about 370 inputs.
 
 The root, trunk, upper-level and tap nets get a non-default rule of double spacing on M4 to M7, and the router's
 layer range for clock nets starts at M5 (``MIN_CLK_ROUTING_LAYER``). Below M4 the nets only reach the cell pins, and
-the rule is left out there. In
+the rule is left out there. The root nets of the tree builder's tree of ``clk_cfg`` and its gated clocks take the same
+rule in place of the builder's own, which doubles the spacing on every layer: in run ``r2r`` the timing ECO's router
+rerouted those nets beside the rails of the configuration port and ended at 45 markers of that rule on M1 and M2, where
+the deck's own spacing was met. In
 ``r2a`` the leaf nets ran 6,750 of their 7,109 um on M2 and M3, and the nets above them 3,274 of 3,459 um on M4 and
 M5. Placement, the tree and its repair estimate every clock wire on M2 and M3, which is right for the leaves and
 pessimistic for the nets above them.

@@ -406,6 +406,19 @@ create_ndr -name clock_upper -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach net $upper_nets {
     assign_ndr -ndr clock_upper -net [$net getName]
 }
+# The tree builder gave the root nets of clk_cfg and its gated clocks a rule of double spacing on every layer. Where
+# such a net reaches a cell pin on M1 or M2 beside a rail, the router's timing ECO of run r2r rerouted it and ended at
+# 45 spacing markers of that rule there (the deck's own spacing was met), with one pin left without an access point
+# (DRT-1231) in the same place. Those nets take the rule of the clk_core tree, which leaves the layers below M4 out.
+set tree_builder_rules 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_upper"} {
+        assign_ndr -ndr clock_upper -net [$net getName]
+        incr tree_builder_rules
+    }
+}
+puts "Clock tree: $tree_builder_rules nets of the tree builder take the rule clock_upper"
 
 # Connect the supplies of the new cells and legalize them
 global_connect

@@ -253,6 +253,65 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets touched"
 
+# A new, resized or moved cell brings pins and obstructions where untouched nets ran on M1 and M2. In run r2r the
+# router left three shorts between such wires and the pins of resized clock cells, each on a net whose wire the ECO had
+# kept, and did not clear them in 58 passes. Drop the wires of every net whose M1 or M2 routing guide overlaps a
+# changed cell as well, so that the router routes them again around the new pins along their guides.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+        set box [$inst getBBox]
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc boxes_by_gcell {boxes size} {
+    set index [dict create]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set gx [expr {$x0 / $size}]} {$gx <= $x1 / $size} {incr gx} {
+            for {set gy [expr {$y0 / $size}]} {$gy <= $y1 / $size} {incr gy} {
+                dict lappend index "$gx $gy" $box
+            }
+        }
+    }
+    return $index
+}
+proc guide_overlaps {guide index size} {
+    set b [$guide getBox]
+    set x0 [$b xMin]; set y0 [$b yMin]; set x1 [$b xMax]; set y1 [$b yMax]
+    for {set gx [expr {$x0 / $size}]} {$gx <= $x1 / $size} {incr gx} {
+        for {set gy [expr {$y0 / $size}]} {$gy <= $y1 / $size} {incr gy} {
+            if {![dict exists $index "$gx $gy"]} {
+                continue
+            }
+            foreach box [dict get $index "$gx $gy"] {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set bin_size [expr {2 * [$block getDbUnitsPerMicron]}]
+set changed_index [boxes_by_gcell $changed_boxes $bin_size]
+set neighbours 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] in {M1 M2} && [guide_overlaps $guide $changed_index $bin_size]} {
+            odb::dbWire_destroy $wire
+            incr neighbours
+            break
+        }
+    }
+}
+puts "ECO: wires of $neighbours more nets dropped, whose M1 or M2 guides overlap the [llength $changed_boxes] changed cells"
+
 # Pass the routed database on as it is when the repairs leave every cell and net alone
 if {$touched == 0 && $moved == 0} {
     puts "ECO: nothing to change, so the routed database passes on unchanged"
@@ -288,6 +347,7 @@ if {$route_mode eq "all"} {
 proc eco_detailed_route {} {
     set log_file [file join $::env(LOG_DIR) eco.log]
     for {set attempt 1} {1} {incr attempt} {
+        file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
                 -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
             return
@@ -321,12 +381,90 @@ proc eco_detailed_route {} {
         }
     }
 }
-eco_detailed_route
+# The router's own report of what it left: each marker is a 'violation type:' line, followed by the nets and cells at it
+proc route_markers {} {
+    set path $::env(REPORTS_DIR)/eco_route_drc.rpt
+    if {![file exists $path]} {
+        error "ECO: the router wrote no report $path"
+    }
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all -line {^violation type:} $text]
+    set nets [dict create]
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        # The router prints the database's names, which hold the netlist's backslashes: split on blanks, not as a list
+        foreach source [regexp -all -inline {\S+} $sources] {
+            dict set nets $source 1
+        }
+    }
+    if {[regexp -all -line {^\s*srcs:} $text] != $count} {
+        error "ECO: $path has $count markers but a different number of source lines"
+    }
+    return [list $count [dict keys $nets]]
+}
+# Route, and while the router leaves markers, drop the wires of the signal nets at them and of the nets on the cells
+# at them, and route again, up to two more times. The ECO fails on any marker that is left: sign-off's deck runs in
+# windows and would not see every one.
+proc eco_route_clean {} {
+    set block [ord::get_db_block]
+    for {set round 0} {1} {incr round} {
+        eco_detailed_route
+        lassign [route_markers] count sources
+        puts "ECO: route round $round leaves $count router markers"
+        if {$count == 0} {
+            return
+        }
+        if {$round >= 2} {
+            utl::error FLW 923 "The ECO's detailed route leaves $count markers in eco_route_drc.rpt after [expr {$round + 1}] routes."
+        }
+        set nets {}
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                set net [$block findNet [string map {\\ {}} $name]]
+                if {$net eq "NULL"} {
+                    set net [$block findNet $name]
+                }
+                if {$net eq "NULL"} {
+                    utl::error FLW 924 "Router marker source $source is not a net of the database."
+                }
+                lappend nets $net
+            } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst $name]
+                }
+                if {$inst eq "NULL"} {
+                    utl::error FLW 925 "Router marker source $source is not a cell of the database."
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        lappend nets [$iterm getNet]
+                    }
+                }
+            } else {
+                utl::error FLW 926 "Router marker source '$source' is neither a net nor a cell."
+            }
+        }
+        set dropped 0
+        foreach net [lsort -unique $nets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr dropped
+            }
+        }
+        puts "ECO: wires of $dropped nets at the markers dropped, to route again"
+        if {$dropped == 0} {
+            utl::error FLW 927 "The ECO's detailed route leaves $count markers on nets that it cannot route again."
+        }
+    }
+}
+eco_route_clean
 
 # Repair antennas that the new wires break
 if {[check_antennas]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+    eco_route_clean
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
