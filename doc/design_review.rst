@@ -296,4 +296,4 @@ The routed runs of release 2.0 gave three more findings, rows 26 to 28.
      - The tree builder's root nets take the rule of the ``clk_core`` tree, which leaves M1 to M3 out; the ECO drops
        the wires of every net whose M1 or M2 guide overlaps a changed cell before it routes, drops the nets at any
        marker and routes again, up to three routes, and fails on any marker left (``flow/eco.tcl``, FLW-0923).
-     - The ECO log and ``eco_route_drc.rpt`` of the release run.
+     - The ECO log and ``eco_route_drc.rpt`` of release run ``r2s``: 0 markers after one route.

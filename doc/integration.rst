@@ -500,13 +500,13 @@ Release 2.0
 
 Release 2.0 is built again from the RTL, which now holds the loader fix of release 1.2, and has a clock tree of
 ``clk_core`` designed for a short and balanced insertion (see :doc:`spec`, "Clock tree"). Its views come from the
-release run ``r2r`` at commit ``3afb1e1`` (``make signoff`` on a clean clone, ``SIGNOFF PASS`` at the release bars).
+release run ``r2s`` at commit ``aad048c`` (``make signoff`` on a clean clone, ``SIGNOFF PASS`` at the release bars).
 
-The insertion delay of ``clk_core`` is shorter by 81.9 ps at SS, 52.3 ps at TT and 35.9 ps at FF, so the parent must
+The insertion delay of ``clk_core`` is shorter by 81.8 ps at SS, 52.2 ps at TT and 35.8 ps at FF, so the parent must
 balance its tree again to the new arrivals, or the port budgets no longer hold. Take the late mean of the table below
 as the clock pin's insertion delay at each corner. ``clk_cfg`` moves by less than 2 ps.
 
-.. list-table:: Clock arrival at the registers of run ``r2r`` (ps), ``make clock-report`` on sign-off's extraction
+.. list-table:: Clock arrival at the registers of run ``r2s`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
 
    * - Clock
@@ -522,61 +522,61 @@ as the clock pin's insertion delay at each corner. ``clk_cfg`` moves by less tha
    * - ``clk_core``
      - SS
      - 5,111
-     - 227.4
-     - 238.9
-     - 251.4
-     - 24.0
-     - 191.4
-     - 200.1
-     - 212.6
+     - 227.5
+     - 239.0
+     - 251.9
+     - 24.4
+     - 191.5
+     - 200.2
+     - 213.1
    * - ``clk_cfg``
      - SS
      - 233
-     - 165.3
-     - 177.9
-     - 187.0
-     - 21.7
-     - 143.7
-     - 151.2
-     - 157.6
+     - 165.0
+     - 178.0
+     - 186.9
+     - 21.9
+     - 143.4
+     - 151.3
+     - 157.5
    * - ``clk_core``
      - TT
      - 5,111
-     - 170.4
-     - 178.7
-     - 189.4
-     - 19.0
-     - 144.4
-     - 150.6
-     - 161.1
+     - 170.5
+     - 178.8
+     - 189.8
+     - 19.3
+     - 144.5
+     - 150.7
+     - 161.4
    * - ``clk_cfg``
      - TT
      - 233
-     - 119.5
+     - 119.3
      - 127.3
      - 133.8
-     - 14.3
-     - 104.1
+     - 14.5
+     - 103.9
      - 108.7
      - 113.3
    * - ``clk_core``
      - FF
      - 5,111
-     - 138.1
-     - 145.1
-     - 155.0
-     - 16.9
-     - 117.3
-     - 123.0
-     - 132.2
+     - 137.9
+     - 145.2
+     - 155.4
+     - 17.4
+     - 117.2
+     - 123.1
+     - 132.5
    * - ``clk_cfg``
      - FF
      - 233
-     - 94.2
+     - 94.0
      - 99.3
      - 104.5
-     - 10.3
-     - 81.3
+     - 10.5
+     - 81.5
      - 85.4
      - 89.2
 
@@ -586,12 +586,12 @@ as the clock pin's insertion delay at each corner. ``clk_cfg`` moves by less tha
    * - Item
      - Release 2.0 against release 1.2
    * - Ports, pins and pin order
-     - Unchanged: ``make views`` of ``r2r`` held the new abstract to release 1.2's listing (``make abstract-check``,
+     - Unchanged: ``make views`` of ``r2s`` held the new abstract to release 1.2's listing (``make abstract-check``,
        outline and all 297 pins equal)
    * - Outline
      - Unchanged, 179.010 x 119.340 um
    * - Clock arrival at the registers
-     - ``clk_core`` earlier by 81.9, 52.3 and 35.9 ps at SS, TT and FF (late mean), ``clk_cfg`` by 1.4, 1.2 and 1.1 ps
+     - ``clk_core`` earlier by 81.8, 52.2 and 35.8 ps at SS, TT and FF (late mean), ``clk_cfg`` by 1.3, 1.2 and 1.1 ps
    * - Liberty models
      - Characterized from the new layout, one corner a session, so the clock-pin arcs and every port's setup, hold and
        clock-to-output carry the new arrivals; the read-back found every port of each model 3.0 to 4.1 ps more

@@ -25,7 +25,11 @@ spacing 16 on M1, 24 on M2, 1 on M3 and 1 on M5, 3 shorts on M2, each between a 
 Sign-off's ``routing`` check (0 violations, 0 shorts), its ``lvs`` check (0 shorts, traced from the GDS) and its
 ``drc`` deck in 44 windows show none of them. At the first short, (20.443, 69.264) on M2, the GDS holds only the M2
 pin strap of the clock gate ``ICGx2_ASAP7_75t_R`` there, and the other net's wire runs 54 nm below it. The cause is not
-found; the item was found in the log after the run, and stands in ``signoff/pending`` (``eco_route_violations``).
+found; the item was found in the log after the run, and stood in ``signoff/pending`` (``eco_route_violations``).
+Read afterwards, 45 of the 50 markers were spacing markers of the tree builder's double-spacing rule on ``clk_cfg``
+root nets on M1 and M2, which the router had rerouted beside the rails of the configuration port, where the deck's own
+spacing was met; the three shorts each lay between a resized clock cell's pin and a wire that the ECO had kept. Commit
+``aad048c`` changes both, and release run ``r2s`` (``r2s.rst``) ended its ECO route at 0 markers.
 
 The scan flush passed (``SCAN FLUSH PASS``), and sign-off read (excerpt):
 

@@ -253,6 +253,17 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (67,041 placed)
      - 174.7 x 115.0 um core, 57.9%
+   * - ``r2s``
+     - ``aad048c``, one ``make signoff`` on a clean clone at the release bars; release 2.0, as ``r2r`` with the tree
+       builder's roots on ``clock_upper`` and the ECO's route judged by its router report (0 markers)
+     - GDS, one sign-off run with ``--release``, views and reports
+     - +13.36
+     - 0
+     - +8.26
+     - none
+     - 0
+     - 63,503 (67,041 placed)
+     - 174.7 x 115.0 um core, 57.9%
 
 Records:
 
@@ -281,3 +292,4 @@ Records:
    tree_trials
    r2a
    r2r
+   r2s

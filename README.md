@@ -5,61 +5,60 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/r2r_final.png)
+![Routed layout](runs/r2s_final.png)
 
-The picture shows release 2.0's routed layout (run `r2r`): slice SRAMs on the west, the weight SRAM on the east, the
+The picture shows release 2.0's routed layout (run `r2s`): slice SRAMs on the west, the weight SRAM on the east, the
 lane in green, the window and slice logic in orange and the configuration unit in purple. The white strips in front of
-the SRAM pins were kept free of logic by placement blockages. [runs/r2r.rst](runs/r2r.rst) draws its clock tree over
+the SRAM pins were kept free of logic by placement blockages. [runs/r2s.rst](runs/r2s.rst) draws its clock tree over
 the placement.
 
-**Status: release 2.0 is commit `3afb1e1`, signed off by run `r2r`, with one open item.** Run `r2r` is `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `3afb1e1` with an empty `build/`: it built the layout from
-RTL, ran the timing ECO, and gave `SIGNOFF PASS snowcap_mrf: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` with nothing pending, then built and read back every view ([runs/r2r.rst](runs/r2r.rst)).
-The clone had no locked copy beside it, so its `lock` check had nothing to compare; `signoff lock` in the project's
-checkout passed after the run, with the same locked files. The open item was found in the run's logs afterwards and stands in
-`signoff/pending`: the timing ECO's detailed route of the nets that it changed ended with 50 violations in the router's
-own report (3 of them shorts), which `flow/eco.tcl` does not judge and which sign-off's routing, LVS and sampled DRC
-checks do not show. Until its cause is found, release 2.0's layout carries that doubt. Release 1.2 is commit `2c4ca40`
-(run `full7`), and releases 1.0 to 1.2 stay buildable from their commits.
+**Status: release 2.0 is commit `aad048c`, signed off by run `r2s`, with nothing open.** Run `r2s` is `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `aad048c` with an empty `build/`: in 3 hours 46 minutes it
+built the layout from RTL, ran the timing ECO, and gave `SIGNOFF PASS snowcap_mrf: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults` with nothing pending, then built and read back every view
+([runs/r2s.rst](runs/r2s.rst)). The clone had no locked copy beside it, so its `lock` check had nothing to compare;
+`signoff lock` in the project's checkout passed after the run, with the same locked files. The ECO now judges its
+router's own report, and ended at 0 markers. The earlier release run `r2r` at `3afb1e1` ([runs/r2r.rst](runs/r2r.rst))
+signed off too, but its ECO route had ended at 50 router markers that the ECO did not judge; `aad048c` removes their
+causes. Release 1.2 is commit `2c4ca40` (run `full7`), and releases 1.0 to 1.2 stay buildable from their commits.
 
 ## Targets and measured results
 
-Release 2.0's figures are from run `r2r` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `3afb1e1`, and `make
+Release 2.0's figures are from run `r2s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `aad048c`, and `make
 reports` in the same run); release 1.2's are from run `full7` at `2c4ca40`. The clock figures are the project's clock
 report (`make clock-report`) on sign-off's extraction with the 5% derate, with sign-off's own figures in brackets.
 
-| Target (specification) | Release 2.0 (`r2r`) | Release 1.2 (`full7`) | Source |
+| Target (specification) | Release 2.0 (`r2s`) | Release 1.2 (`full7`) | Source |
 |---|---|---|---|
 | Function bit-exact with the reference model | 12 of 12 bench runs pass, `test=jumps` included, on the RTL and on the synthesized and routed netlists; `test=tag_age` passes in `make gate-checks` | 12 of 12 on the patched copy | sign-off; `make gate-checks` |
 | Tag age at most 1,023 (loader assertion) | highest 1,023 (`test=tag_age`), 1,016 (`test=jumps`); the assertion fails release 1.1's loader | no run near the bound | `make gate-checks`, `make tag-age-fault` |
 | Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | 26.00 | bench `test=workload` |
 | Latency at most 43 + interval (69 at one lane), constant | 59 cycles in the bench; 59 on each of 1,024 indices on the routed netlist | 59 on each of 1,024 indices | sign-off bench, `make latency-report` |
 | About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,041 placed (63,503 at synthesis) | 70,038 placed | sign-off |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +13.91 ps (TT +234.7, FF +280.5), TNS 0 | +17.99 ps | sign-off |
-| Hold at SS, TT and FF | +8.49 ps at FF, +18.1 at TT, +27.1 at SS | +6.40 ps at FF | sign-off |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +13.36 ps (TT +235.4, FF +280.7), TNS 0 | +17.99 ps | sign-off |
+| Hold at SS, TT and FF | +8.26 ps at FF, +17.8 at TT, +26.8 at SS | +6.40 ps at FF | sign-off |
 | Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages pass, propagated clocks | 20 of 20 | `make stage-balance-final` |
 | SLVT at most 25% of cells | 22.8% | 21.6% | `scripts/slvt_share` |
-| Starting utilization 56%, outline 3:2 | die 179.010 x 119.340 um, 55.67% at the floorplan, 57.93% routed | same outline, 59.25% | `scripts/utilization` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 10.1 ps | met; 21.0 ps | sign-off |
-| Clock pin slew at most 60 ps at TT | 35.3 ps (50.0 at SS) | 32.0 ps | clock report, sign-off |
-| `clk_core` mean insertion at SS at most 260 ps | 238.9 ps (219.5) | 320.8 ps (298.3) | clock report, sign-off goal |
-| `clk_core` skew at most 40, 30, 25 ps at SS, TT, FF | 24.0, 19.0, 16.9 ps (22.6) | 61.7, 45.5, 36.4 ps (59.1) | clock report, sign-off goal |
-| Each branch within 10 ps of the ungated mean, SS, TT, FF | +7.6, -4.7, -6.7 ps | -34.5, -27.5, -24.0 ps | clock report |
+| Starting utilization 56%, outline 3:2 | die 179.010 x 119.340 um, 55.67% at the floorplan, 57.94% routed | same outline, 59.25% | `scripts/utilization` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 10.5 ps | met; 21.0 ps | sign-off |
+| Clock pin slew at most 60 ps at TT | 35.1 ps (49.3 at SS) | 32.0 ps | clock report, sign-off |
+| `clk_core` mean insertion at SS at most 260 ps | 239.0 ps (219.6) | 320.8 ps (298.3) | clock report, sign-off goal |
+| `clk_core` skew at most 40, 30, 25 ps at SS, TT, FF | 24.4, 19.3, 17.4 ps (23.0) | 61.7, 45.5, 36.4 ps (59.1) | clock report, sign-off goal |
+| Each branch within 10 ps of the ungated mean, SS, TT, FF | +7.6, -5.0, -7.0 ps | -34.5, -27.5, -24.0 ps | clock report |
 | Hold buffers at most half of release 1.2's | 1,937 (SRAM 563, scan 460, ports 625, functional 289) | 4,405 | `make hold-report` |
-| Power below release 1.2's 60.15 mW, clock group reported | 58.16 mW, clock group 2.86 mW (estimate) | 60.15 mW, 4.75 mW | sign-off, `make power-report` |
-| `clk_cfg` mean arrival within 10 ps of release 1.2 | 177.9, 127.3, 99.3 ps at SS, TT, FF | 179.3, 128.5, 100.4 ps | clock report, sign-off goals |
+| Power below release 1.2's 60.15 mW, clock group reported | 58.17 mW, clock group 2.87 mW (estimate) | 60.15 mW, 4.75 mW | sign-off, `make power-report` |
+| `clk_cfg` mean arrival within 10 ps of release 1.2 | 178.0, 127.3, 99.3 ps at SS, TT, FF | 179.3, 128.5, 100.4 ps | clock report, sign-off goals |
 | Pins and outline equal release 1.2's | equal: outline and all 297 pins | reference listing `tests/cases/abstract_release_1_2.txt` | `make abstract-check` in `make views` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 255,922 um; sign-off: 0 router violations, 0 DRC markers in 44 windows; **the ECO's router report: 50 violations, open** | 252,886 um; 0 and 0 | sign-off, `signoff/pending` |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 255,834 um; sign-off: 0 router violations, 0 DRC markers in 44 windows; the ECO's router report: 0 markers | 252,886 um; 0 and 0 | sign-off, `flow/eco.tcl` |
 | Static IR drop at most 3% (grid designed for 2%) | 1.406% (estimate: typical SRAM views) | 1.675% | sign-off |
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | the same | sign-off |
-| Mutants: 85% overall, 70% in control | 93.3% (28 of 30) and 95.0% (19 of 20), survivors 25, 30 and 97 | the same | sign-off |
+| Mutants: 85% overall, 70% in control | 90.0% (27 of 30) and 95.0% (19 of 20), survivors 15, 25, 30 and 97 (15, the held-open exp2 gate, set aside in `r2r`'s draw and counted in `r2s`'s) | 93.3% (28 of 30) and 95.0% in `full7`'s draw | sign-off |
 | Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, ordered by clock leaf, all flushed and read back | the same, in location order | `make scan-flush` |
 | Electrical rules, LVS, locked limits | pass (locked files compared by `signoff lock` in the checkout) | pass | sign-off |
 | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 7 of 7; every Liberty port 3.0 to 4.1 ps more pessimistic than flat timing | built and read back, 7 of 7 | `make views` |
 
-`signoff/pending` holds the one open item of `r2r`. `runs/signoff.csv` holds the figures that run `r2a` recorded
-(`--record`); `r2r`'s `record` check held its figures within 2% of them.
+`signoff/pending` is empty. `runs/signoff.csv` holds the figures that run `r2a` recorded (`--record`); `r2s`'s
+`record` check held its figures within 2% of them.
 
 ## Clock tree of release 2.0
 
@@ -90,17 +89,18 @@ doc/integration.rst, "Release 2.0".
   constraints (doc/integration.rst, [runs/liberty.rst](runs/liberty.rst)).
 - Three mutants survive, and a fourth, the held-open exp2 gate, is set aside by rule in some draws, each with its reason
   in doc/verification.rst.
-- The timing ECO changed the layout of run `r2r` (164 clock cells resized for branch balance, 3 slew buffers, 2 hold
-  buffers, 247 nets routed again). Its detailed route ended with 50 violations in the router's own report, which the
-  ECO does not judge and sign-off does not show (`signoff/pending`). Its router stopped once on a pin without an access
-  point (DRT-1231) and routed again, which took the ECO 77 minutes.
+- The timing ECO changed the layout of run `r2s` (165 clock cells resized for branch balance, 3 slew buffers, 2 hold
+  buffers, 248 nets changed) and routed again those nets and 2,062 more whose M1 or M2 guides overlap the changed
+  cells, in 47 minutes with its GDS. It reads the router's own report after each route and fails on any marker left;
+  `r2s` left none. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing, not to the rule's,
+  so only the router's report judges the double spacing of the clock nets on M4 to M7.
 - The tree stage balances on placement estimates with every clock wire on M2 and M3, which is right for the leaves and
   pessimistic for the upper levels; the ECO finishes the balance at SS only, on sign-off's extraction, and TT and FF
   follow from the clock report.
-- Sign-off's DRC deck runs on 44 of the die's 216 windows, and `r2r`'s layout was checked in one draw. Tree trial
+- Sign-off's DRC deck runs on 44 of the die's 216 windows, and `r2s`'s layout was checked in one draw. Tree trial
   `r2d`, with the same tree settings and the same slacks after the tree's repair, routed on 4 threads, found no marker
   in three draws.
-- The SRAM clocks of `r2r` arrive up to 0.6 ps before the register mean at FF, against the specification's design
+- The SRAM clocks of `r2s` arrive up to 0.6 ps before the register mean at FF, against the specification's design
   value of 0 to 10 ps late.
 - The tag age assertion can fire at time 0 in a run that starts from random flop values, before the reset reaches the
   loader. Every RTL run of the project starts from zeros, and the netlist runs carry no assertion
@@ -146,4 +146,4 @@ project's sign-off. Builds go to `build/`.
 - [doc/verification.rst](doc/verification.rst): bench runs and their results
 - [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what the parent provides
-- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst) and the release run [`r2r`](runs/r2r.rst)
+- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst) and the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst)
