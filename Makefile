@@ -2,14 +2,32 @@
 
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
+
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/asap7/snowcap_mrf/$(FLOW_VARIANT)
+BASE_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/base
+
+# Each configuration has its own flow settings and sign-off configuration: release 2.0 is the variant base, and the
+# compact derivative every variant whose name starts with compact. Their ECOs add _eco. The derivative takes base's
+# synthesized database as its own, and the flow is told never to remake it, because the flow's synthesis step would
+# otherwise run again for a new variant.
+ifneq ($(filter compact%,$(FLOW_VARIANT)),)
+CONFIGURATION = snowcap_mrf_compact
+FLOW_CONFIG = flow/compact.mk
+SIGNOFF_DIR = build/signoff/compact
+SYNTH_KEPT = -o $(RESULTS)/1_synth.odb -o $(RESULTS)/1_synth.sdc
+else
+CONFIGURATION = snowcap_mrf
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_DIR = build/signoff
+SYNTH_KEPT =
+endif
 
 # The platform's list is replaced here, because it sets DONT_USE_CELLS itself. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(SYNTH_KEPT) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
@@ -17,8 +35,15 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 
 # ORFS rebuilds a stage when its inputs change, but not when a hook script in flow/ does: run clean-flow after editing one.
 
+ifneq ($(SYNTH_KEPT),)
+synth:
+	$(MAKE) synth FLOW_VARIANT=base
+	mkdir -p $(RESULTS)
+	cp -p $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/1_synth.sdc $(RESULTS)/
+else
 synth:
 	$(ORFS) synth
+endif
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -30,7 +55,7 @@ place: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks_shift CHECK_MODE=shift
 	scripts/utilization $(RESULTS)/3_3_place_gp.odb
 	scripts/slvt_share $(RESULTS)/3_3_place_gp.odb
-	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
+	scripts/check_floorplan --config $(FLOW_CONFIG) $(RESULTS)/3_3_place_gp.odb
 
 stage-balance:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_balance.tcl RUN_LOG_NAME_STEM=stage_balance \
@@ -50,7 +75,7 @@ final: route
 	$(ORFS) finish
 	scripts/utilization $(RESULTS)/6_final.odb
 	scripts/slvt_share $(RESULTS)/6_final.odb
-	scripts/check_floorplan $(RESULTS)/6_final.odb
+	scripts/check_floorplan --config $(FLOW_CONFIG) $(RESULTS)/6_final.odb
 	scripts/layout_picture $(RESULTS)/6_final.odb build/pictures/$(FLOW_VARIANT)_final.png
 
 # The layout that the checks after routing read: the variant's own, or its ECO (LAYOUT=base_eco). The chain manifest
@@ -71,7 +96,7 @@ scan-flush-faults:
 # reports are hand-off views; the clock and path reports go to the run records.
 VIEWS = build/views/$(LAYOUT)
 REPORTS = build/reports/$(LAYOUT)
-PARASITICS ?= build/signoff/full/parasitics
+PARASITICS ?= $(SIGNOFF_DIR)/full/parasitics
 
 .PHONY: reports clock-report worst-paths latency-report
 
@@ -108,7 +133,17 @@ clock-report-tree:
 			CLOCK_REPORT=$(CURDIR)/build/reports/$(FLOW_VARIANT)/clock_tree_$${pair#*:}.txt || exit 1; \
 	done
 
-.PHONY: hold-report power-report
+.PHONY: hold-report power-report congestion-map
+
+# Global-routing congestion of MAP_ODB (the variant's 5_1_grt.odb by default): the overflowing edges and a picture
+MAP_ODB ?= $(RESULTS)/5_1_grt.odb
+MAP_NAME ?= $(FLOW_VARIANT)
+
+congestion-map:
+	mkdir -p build/reports/$(MAP_NAME) build/pictures
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map MAP_ODB=$(MAP_ODB) \
+		MAP_REPORT=$(CURDIR)/build/reports/$(MAP_NAME)/congestion.rpt MAP_PICTURE=$(CURDIR)/build/pictures/$(MAP_NAME)_congestion.png
+	test -s build/pictures/$(MAP_NAME)_congestion.png
 
 hold-report:
 	mkdir -p $(REPORTS)
@@ -144,7 +179,7 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(ECO_VARIANT)
 # flow added 264 hold buffers to run full1, whose sign-off hold was +3.6 ps.
 ECO_HOLD_MARGIN = 8
 # ECO_ROUTE = all rebuilds the grid and routes every signal again; touched reroutes only the nets that the ECO changes.
-# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's extraction of the same layout (build/signoff/full/parasitics).
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's extraction of the same layout ($(SIGNOFF_DIR)/full/parasitics).
 ECO_ROUTE ?= all
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
@@ -157,7 +192,7 @@ eco: final
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	scripts/utilization $(ECO_RESULTS)/6_final.odb
 	scripts/slvt_share $(ECO_RESULTS)/6_final.odb
-	scripts/check_floorplan $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
+	scripts/check_floorplan --config $(FLOW_CONFIG) $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
 	scripts/layout_picture $(ECO_RESULTS)/6_final.odb build/pictures/$(ECO_VARIANT).png
 
 # Hand-off views of the layout that LAYOUT names, on sign-off's extraction of it: Liberty and the constraints of each
@@ -192,20 +227,26 @@ views: final
 		$(READBACK) VIEW_CHECK=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_readback_$$corner || exit 1; \
 	done
 
-# Pins and outline of the abstract against release 1.2's, on which the parent's floorplan is built
+# Pins and outline of the abstract against release 1.2's, on which the parent's floorplan is built. The compact
+# derivative keeps release 1.2's pin names, directions, layers, sides and order, at its own positions.
 ABSTRACT_RELEASE = tests/cases/abstract_release_1_2.txt
+ifeq ($(CONFIGURATION),snowcap_mrf_compact)
+ABSTRACT_COMPARE = --expect-order
+else
+ABSTRACT_COMPARE = --expect
+endif
 
 .PHONY: abstract-check
 
 abstract-check:
-	scripts/abstract_pins $(VIEWS)/snowcap_mrf.lef --out $(VIEWS)/abstract_pins.txt --expect $(ABSTRACT_RELEASE)
+	scripts/abstract_pins $(VIEWS)/snowcap_mrf.lef --out $(VIEWS)/abstract_pins.txt $(ABSTRACT_COMPARE) $(ABSTRACT_RELEASE)
 
 # Record of the views, written from the read-back once the views and both reports exist
 views-record:
 	tclsh scripts/views_record.tcl $(VIEWS)
 
 # Sign-off's own extraction of the routed layout at each corner, for the ECO
-EXTRACT = build/signoff/extract
+EXTRACT = $(SIGNOFF_DIR)/extract
 
 extract: final
 	$(SIGNOFF) -D layout=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) --out $(EXTRACT)
@@ -217,22 +258,39 @@ extract: final
 # the target then fails if sign-off failed.
 SIGNOFF_JOBS ?= 7
 
-signoff: extract
+# Release 2.0 and the compact derivative from one synthesis, side by side: release 2.0 on NUM_CORES threads, as in run
+# r2s, and the derivative on COMPACT_CORES. Each configuration writes its own log in build/logs.
+COMPACT_CORES ?= 7
+
+.PHONY: signoff-layout
+
+signoff:
+	$(MAKE) synth FLOW_VARIANT=base
+	mkdir -p build/logs
+	echo "signoff: release 2.0 and the compact derivative started at $$(date -u +%T)"
+	$(MAKE) signoff-layout FLOW_VARIANT=base > build/logs/signoff_base.log 2>&1 & base=$$!; \
+		$(MAKE) signoff-layout FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES) > build/logs/signoff_compact.log 2>&1; \
+		compact=$$?; wait $$base; base=$$?; \
+		echo "signoff: ended at $$(date -u +%T), release 2.0 exit $$base, compact derivative exit $$compact"; \
+		tail -n 3 build/logs/signoff_base.log build/logs/signoff_compact.log; \
+		[ $$base -eq 0 ] && [ $$compact -eq 0 ]
+
+signoff-layout: extract
 	$(MAKE) eco ECO_ROUTE=touched ECO_SPEF_SLOW=$(EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(EXTRACT)/parasitics/FF.spef
 	$(MAKE) scan-flush FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
-	rm -f build/signoff/full.status
-	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full; \
-		echo $$? > build/signoff/full.status
-	$(MAKE) views reports views-record LAYOUT=$(ECO_VARIANT) PARASITICS=build/signoff/full/parasitics
-	echo "signoff: $(ECO_VARIANT) $$(cat build/signoff/full.status)"
-	[ "$$(cat build/signoff/full.status)" = 0 ]
+	rm -f $(SIGNOFF_DIR)/full.status
+	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \
+		echo $$? > $(SIGNOFF_DIR)/full.status
+	$(MAKE) views reports views-record LAYOUT=$(ECO_VARIANT) PARASITICS=$(SIGNOFF_DIR)/full/parasitics
+	echo "signoff: $(ECO_VARIANT) $$(cat $(SIGNOFF_DIR)/full.status)"
+	[ "$$(cat $(SIGNOFF_DIR)/full.status)" = 0 ]
 
 clean-flow:
 	rm -rf $(WORK_HOME)
 
 # Model, vectors and benches
 PYTHON ?= python3
-SIGNOFF = signoff run signoff/snowcap_mrf.toml
+SIGNOFF = signoff run signoff/$(CONFIGURATION).toml
 LANE_BENCH = build/lane/verilator/Vsnowcap_lane_tb
 LANE_SOURCES = rtl/snowcap_lane_rom_pkg.sv rtl/snowcap_lane_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/snowcap_clock_gate.sv \
 	$(filter rtl/snowcap_lane_%.sv,$(filter-out rtl/snowcap_lane_pkg.sv rtl/snowcap_lane_rom_pkg.sv,$(shell $(PYTHON) -c \
@@ -362,8 +420,8 @@ ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
 	@$(call ci_step,vectors-check,vectors-check)
 	@$(call ci_lanes,ci-floorplan,ci-test)
-	@$(call ci_step,global-place,ci-global-place)
-	@$(call ci_lanes,ci-place,ci-early)
+	@$(call ci_lanes,ci-base-global-place,ci-compact-global-place)
+	@$(call ci_lanes,ci-base-checks,ci-compact-checks)
 	@echo "ci: every step passed in $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, logs in $(CI_LOGS)"
 	@echo "ci: $$(grep -c passed $(CI_LOGS)/results) passed, 0 failed"
 
@@ -383,3 +441,25 @@ ci-place:
 
 ci-early:
 	@$(call ci_step,early,-o place early NUM_CORES=$(CI_EARLY_CORES))
+
+# The compact derivative runs beside release 2.0 from base's synthesis, on COMPACT_CORES more threads
+.PHONY: ci-base-global-place ci-compact-global-place ci-base-checks ci-compact-checks ci-compact-place ci-compact-early
+
+ci-base-global-place:
+	@$(call ci_step,global-place,ci-global-place)
+
+ci-compact-global-place:
+	@$(call ci_step,compact-floorplan,floorplan FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
+	@$(call ci_step,compact-global-place,ci-global-place FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
+
+ci-base-checks:
+	@$(call ci_lanes,ci-place,ci-early)
+
+ci-compact-checks:
+	@$(call ci_lanes,ci-compact-place,ci-compact-early)
+
+ci-compact-place:
+	@$(call ci_step,compact-place,-o floorplan place FLOW_VARIANT=compact NUM_CORES=2)
+
+ci-compact-early:
+	@$(call ci_step,compact-early,-o place early FLOW_VARIANT=compact NUM_CORES=$(call ci_cores,$(COMPACT_CORES) - 2))

@@ -603,8 +603,9 @@ as the clock pin's insertion delay at each corner. ``clk_cfg`` moves by less tha
    * - Masks
      - Every mask, because the block is placed and routed again
 
-One item of the release run stays open: the timing ECO's detailed route ended with 50 violations in the router's own
-report, which sign-off's routing, LVS and sampled DRC checks do not show (README, "Status").
+Nothing of the release run stays open. The release run ``r2s`` left no marker in the timing ECO's own router report,
+and sign-off passed with ``--release``. The 50 router markers of the earlier run ``r2r`` came from the tree builder's
+double spacing on M1 and M2 and from resized clock cells, and the ECO now fails on any marker that its router reports.
 
 Release 1.2
 -----------

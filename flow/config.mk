@@ -37,6 +37,18 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Floorplan
+# outline.tcl holds the outline frozen at RTL freeze, and floorplan.tcl places the macros, blockages and pins from the
+# sizes below (doc/spec.rst, "Floorplan"). The compact derivative sets its own in flow/compact.mk.
+export OUTLINE_CORE_AREA = 2.160 2.160 176.850 117.180
+export OUTLINE_DIE_AREA = 0 0 179.010 119.340
+export FLOORPLAN_SPINE = 22.0
+export FLOORPLAN_RESULT_STRIP = 16.2
+export FLOORPLAN_HOLD_STRIP = 1.08
+export FLOORPLAN_MOUTH_DEPTH = 4.32
+export FLOORPLAN_MOUTH_DENSITY = 50
+# Floorplan targets of scripts/check_floorplan: starting utilization within one point, and the spine's range
+export CHECK_UTILIZATION = 56
+export CHECK_SPINE = 18.0 26.0
 # outline.tcl sizes the die from the synthesized netlist, floorplan.tcl places macros, blockages and pins, and the flops
 # become scan flops at the end of the step, which then reads constraints/flow.sdc (scan_en free). With every macro
 # fixed, the stock macro placer has nothing to do.

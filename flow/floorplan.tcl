@@ -51,7 +51,7 @@ proc place_on_grid {name x y orientation} {
 # east with its pins facing west, so both pin edges face the window logic in the spine. The rows are flush with the
 # south and north core edges, and the mid band between them holds the sl_ and vi_ pins. The north row is asked one
 # track low, so that the snap onto its tracks leaves it flush with the core edge.
-set spine_width 22.0
+set spine_width $::env(FLOORPLAN_SPINE)
 set column_a $core_left
 set column_b [snap_down [expr {$core_left + $slice_width + $spine_width}] $core_left $site_width]
 set south_row $core_bottom
@@ -64,7 +64,7 @@ place_on_grid [lindex $slices 3] $column_b $north_row MX
 # Weight SRAM east at mid-height, pins facing west to the lanes
 # The strip east of it holds the accumulator and result registers next to the res_ pins, and is kept wider than 14 um so
 # that its rows get taps.
-set result_strip 16.2
+set result_strip $::env(FLOORPLAN_RESULT_STRIP)
 set weight_x [snap_down [expr {$core_right - $result_strip - $weight_width}] $core_left $site_width]
 set weight_y [expr {$core_bottom + ($core_top - $core_bottom - $weight_height) / 2}]
 place_on_grid [lindex $weights 0] $weight_x $weight_y R0
@@ -74,9 +74,9 @@ place_on_grid [lindex $weights 0] $weight_x $weight_y R0
 # inputs can be placed there later. A partial blockage beyond it holds the channel mouth at half density, which leaves
 # routing tracks for about 140 pins an SRAM.
 set halo $::env(MACRO_ROWS_HALO_X)
-set hold_strip 1.08
-set mouth_depth 4.32
-set mouth_density 50
+set hold_strip $::env(FLOORPLAN_HOLD_STRIP)
+set mouth_depth $::env(FLOORPLAN_MOUTH_DEPTH)
+set mouth_density $::env(FLOORPLAN_MOUTH_DENSITY)
 foreach name [concat $slices $weights] {
     set inst [$block findInst $name]
     set box [$inst getBBox]

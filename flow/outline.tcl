@@ -4,11 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# The outline was frozen with the RTL at commit d5c053c: 56% starting utilization of that netlist, 3:2, with a margin
-# of 2.16 um all round (8 rows and 45 M4 tracks). It is held here as numbers, so that a change of a synthesis setting
-# cannot move it.
-set ::env(CORE_AREA) "2.160 2.160 176.850 117.180"
-set ::env(DIE_AREA) "0 0 179.010 119.340"
+# Release 2.0's outline was frozen with the RTL at commit d5c053c: 56% starting utilization of that netlist, 3:2, with a
+# margin of 2.16 um all round (8 rows and 45 M4 tracks). The compact derivative's comes from 65% of the same netlist.
+# Each is held as numbers in the flow settings, so that a change of a synthesis setting cannot move it.
+set ::env(CORE_AREA) $::env(OUTLINE_CORE_AREA)
+set ::env(DIE_AREA) $::env(OUTLINE_DIE_AREA)
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Add up cells and macros, each flop at the size of its scan twin

@@ -8,9 +8,14 @@ foreach name {HOLD_RESULTS HOLD_LAYOUT HOLD_REPORT} {
 }
 set eco_variants [expr {[info exists ::env(HOLD_ECO)] ? $::env(HOLD_ECO) : ""}]
 
-# List the stage databases in flow order, then the final database of each ECO variant
+# List the stage databases in flow order, then the final database of each ECO variant. A trial that stops at global
+# routing names its stages in HOLD_STAGES.
 set stages {}
-foreach stage {3_place 4_1_cts 5_1_grt 5_2_route 6_final} {
+set stage_names {3_place 4_1_cts 5_1_grt 5_2_route 6_final}
+if {[info exists ::env(HOLD_STAGES)] && $::env(HOLD_STAGES) ne ""} {
+    set stage_names $::env(HOLD_STAGES)
+}
+foreach stage $stage_names {
     lappend stages [list $stage $::env(HOLD_RESULTS)/$stage.odb]
 }
 foreach variant $eco_variants {
