@@ -297,3 +297,55 @@ The routed runs of release 2.0 gave three more findings, rows 26 to 28.
        the wires of every net whose M1 or M2 guide overlaps a changed cell before it routes, drops the nets at any
        marker and routes again, up to three routes, and fails on any marker left (``flow/eco.tcl``, FLW-0923).
      - The ECO log and ``eco_route_drc.rpt`` of release run ``r2s``: 0 markers after one route.
+
+The compact derivative was reviewed against the requirements and its plan, with rows 29 to 31, and its trials gave row
+32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The 65% starting utilization counts the macros and hides the density that placement works at. The macros with
+       their halos, hold strips and mouths take the same area in either outline, so the free rows shrink by 18% where
+       the core shrinks by 14%, and the netlist covers about 62% of them at the floorplan, above the kit's default
+       target density of 0.60 at which release 2.0 places.
+     - high
+     - The derivative is budgeted by free-row density, which ``scripts/utilization`` reports at every stage, and sets
+       its own target density of 0.66 in ``flow/compact.mk``; release 2.0 keeps the default. A die area missed after
+       three different attempts would stay open with the best outline that closed.
+     - The trial records (``runs/compact_trials.rst``) and the derivative's sign-off goal on die area.
+   * - 30
+     - Trials judged at global placement miss the cells that crowd the SRAMs. In ``r2s`` 1,839 of 1,937 hold buffers
+       and the tree's 422 cells were added at the tree stage, 563 of the buffers on SRAM inputs, so a trial can route
+       clean after placement and overflow after the tree.
+     - medium
+     - Every trial runs through the tree stage and its hold repair and then global routing, and is judged on the
+       overflow, the congestion map and the slacks after that.
+     - The trial records: overflow, congestion map and hold buffers by class after the tree's repair.
+   * - 31
+     - The project's floorplan and abstract checks fail the derivative by construction: ``scripts/check_floorplan``
+       wants 56% and release 2.0's die, and ``make views`` compares the abstract with release 1.2's listing of
+       179.010 x 119.340 um.
+     - medium
+     - Each check reads its targets from the configuration that it checks, with release 2.0's values by default. The
+       derivative's abstract is compared with release 1.2's listing in pin names, directions, layers, sides and order,
+       but not positions (``scripts/abstract_pins --expect-order``).
+     - Each check seen to fail on a bad input for each configuration (``runs/compact_trials.rst``), and ``make views``
+       of both configurations.
+   * - 32
+     - A pin mouth is a partial blockage at 50%, and the free-row budget counted half of it. The detailed placer keeps
+       every cell out of a partial blockage, so release 2.0's mouths hold no cell (``r2s``), its free rows are 423 um2
+       fewer than counted, and the derivative's first trials stopped at the placement check on 38 taps that the tap
+       step had put in the weight SRAM's mouth.
+     - medium
+     - ``scripts/utilization`` counts each mouth whole. ``flow/tapcell.tcl`` moves a tap out of a mouth to its nearer
+       side (38 taps in the derivative, none in release 2.0). The derivative's mouth depth is derived for an empty
+       mouth (doc/spec.rst, "Compact derivative").
+     - Trials ``compact_c1`` to ``compact_c3`` and the floorplan databases of release 2.0, whose hashes equal
+       ``r2s``'s.

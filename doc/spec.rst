@@ -508,3 +508,138 @@ Power grid
 The limit on static IR drop is 3% of the supply on each rail, at the workload's power with 4.0 mW for each slice SRAM and
 2.5 mW for the weight SRAM. The parent grid's drop adds to the block's, so the grid is designed for 2% at the block's pins,
 and the integration notes give the parent the remaining 1%.
+
+Compact derivative
+------------------
+
+The compact derivative implements the synthesized netlist of release 2.0 again in a smaller outline, for array
+floorplans that place many copies of the block. It has the same RTL, netlist, ports, pin order, scan chains, clocks,
+constraints and limits as release 2.0, and is signed off at every target of this specification but the outline. Its
+flow settings are ``flow/compact.mk``, which reads ``flow/config.mk`` and changes only the outline, the placement
+density and the floorplan targets, and its sign-off configuration is ``signoff/snowcap_mrf_compact.toml``. Every
+variant of the flow whose name starts with ``compact`` takes the synthesized database of ``base`` as its own, so both
+layouts implement one synthesis.
+
+Outline
+~~~~~~~
+
+The outline comes from 65% starting utilization, counted as ``flow/outline.tcl`` counts it: every cell at the size of
+its scan twin, plus the macros, over the core. The die is 3:2 and keeps the 2.16 um margin of release 2.0 on every
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells with scan flops, and macros
+     - 8,015.6 um2 and 3,170.1 um2
+   * - Core area at 65%
+     - (8,015.6 + 3,170.1) / 0.65 = 17,208.8 um2
+   * - Die height at 3:2 with the margin
+     - (1.5 H - 4.32)(H - 4.32) = 17,208.8 gives H = 110.71 um
+   * - Core height on the row grid
+     - 394 rows of 0.27 um, 106.380 um, so the die is 110.700 um high
+   * - Core width on the site grid
+     - 1.5 x 110.700 - 4.32 = 161.73 um, rounded up to 2,996 sites of 0.054 um, 161.784 um
+   * - Die
+     - 166.104 x 110.700 um, 18,387.7 um2, aspect 1.5005
+   * - Starting utilization
+     - 11,185.7 / 17,210.6 um2 = 64.99%
+
+The die is 13.9% smaller than release 2.0's 21,363.1 um2, and inside the derivative's limit of 18,500 um2 and 1.49 to
+1.51. Like release 2.0's, the outline is held as numbers in the flow settings (``OUTLINE_CORE_AREA`` and
+``OUTLINE_DIE_AREA``).
+
+The 65% counts the macros, so it understates the density that placement works at. The macros with their halos, the
+hold strips and the pin mouths take the same area in either outline, so the rows free for standard cells shrink more
+than the core does. ``scripts/utilization`` counts the rows that the tap step leaves, less the hold strips and the
+mouths, and the cells over them. A mouth counts whole, because the detailed placer keeps every cell out of a partial
+blockage: release 2.0's routed layout holds no cell in any of its mouths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``r2s``)
+     - Compact derivative
+   * - Core
+     - 20,092.8 um2
+     - 17,210.6 um2 (-14.3%)
+   * - Rows, less hold strips and mouths
+     - 16,466.1 - 1,057.5 = 15,408.6 um2
+     - 13,583.8 - 1,057.5 = 12,526.3 um2 (-18.7%)
+   * - Free-row density at the floorplan
+     - 52.5%
+     - 64.6%
+   * - Free-row density at global routing
+     - 55.0%
+     - 67.6% (trial ``compact_c2``)
+
+Release 2.0 places at the kit's default target density of 0.60. The derivative's cells already cover 64.6% of its free
+rows at the floorplan, and global placement, which sees each mouth at half density, counts about 62.5%. The
+derivative therefore sets ``PLACE_DENSITY`` to 0.66, about the density that its routed layout reaches, so that
+global placement spreads the cells over every free row and leaves no region packed above what routing will see.
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the arrangement are those of release 2.0 (see "Floorplan" above), and the floorplan is placed by
+the same script from the settings in ``flow/compact.mk``. The four slice SRAMs stand as a 2 x 2 block on the west side,
+with both columns' pin edges facing the spine between them, and the rows flush with the south and north core edges.
+No other arrangement keeps every slice SRAM's pins facing the window logic: the pins are on M4 along one short side,
+the core is 106.38 um high, and two SRAMs of 42 um stacked in a column leave 22.34 um of mid band between them, against
+31.0 um in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Compact derivative
+     - Reason
+   * - Mid band between the slice rows
+     - 31.0 um
+     - 22.34 um
+     - Set by the core height
+   * - Spine between the columns (``FLOORPLAN_SPINE``)
+     - 22.0 um
+     - 26.0 um
+     - The lower band loses about 470 um2 of rows. In ``r2s`` it held 1,022 um2 of window, loader and issue logic,
+       the busiest region of the congestion map. A spine 4 um wider gives back 336 um2 of rows beside the SRAM pin
+       edges. With the spine at 22 um, trial ``compact_c1`` missed setup at global routing by 5.4 ps, and at 26 um
+       trial ``compact_c2`` met it by 4.1 ps.
+   * - Halo, hold strip, mouth (``FLOORPLAN_HOLD_STRIP``, ``FLOORPLAN_MOUTH_DEPTH``)
+     - 1.08, 1.08, 4.32 um at 50%
+     - the same
+     - The hold strips of ``r2s`` are 20 to 47% full, endcaps included, and the derivative's trials added 555 to 673
+       SRAM hold buffers against ``r2s``'s 563. The mouths are empty after detailed placement. Trial ``compact_c3``
+       with 2.16 um mouths gave back 423 um2 of rows but missed setup at global routing by 6.4 ps and added 118 SRAM
+       hold buffers, so the derivative keeps release 2.0's depth and with it the routing room at each pin edge.
+   * - Weight SRAM and result strip (``FLOORPLAN_RESULT_STRIP``)
+     - 16.2 um east of the SRAM
+     - the same
+     - Wide enough for taps in every row and for the accumulator and result registers next to the ``res_`` pins
+   * - Target density (``PLACE_DENSITY``)
+     - 0.60
+     - 0.66
+     - See "Outline" above
+
+The pins keep release 2.0's names, directions, sides, order and layers, and are spread by the same script over the new
+edges: the 92 ``sl_`` and ``vi_`` pins over the mid band at 0.222 um, the 105 ``res_`` pins over the east edge at
+0.994 um, and the 98 south pins from x = 61.2 um at 1.044 um. ``clk_core`` enters at x = 117.552 um and ``clk_cfg``
+at x = 116.496 um. ``scripts/check_floorplan --config flow/compact.mk`` holds the placed design to the derivative's
+targets: 65% within one point, its die, the 2 x 2 block with a spine of 24 to 28 um, the halos, hold strips and
+mouths, and the pin sides.
+
+The power grid is release 2.0's, with the same layers, widths and pitches over the new core. Each row crosses an M5
+strap pair every 10.8 um, and each SRAM's M4 supply stripes are picked up by the M5 straps of its own grid, at 2.16 um.
+The last M6 and M8 strap pairs end 8.3 and 7.2 um below the core's north edge, against 6.5 and 5.0 um in release 2.0,
+so the north rows reach the M6 straps through up to 2 um more of M5, about 0.1% of drop at the derivative's power
+density. The grid is designed for 2% at the block's pins, as in release 2.0, and sign-off's IR check gives the figure.
+
+The tree of ``clk_core`` is built by the same scripts and settings. Its design values hold for the smaller core: the
+sixteen taps still take 319 or 320 registers each, the registers are about 7% closer together, so a leaf of 28
+registers sees less wire than the 20 fF of the leaf budget, and the SRAM clock buffers stand in the same hold strips.
+The tree builder builds ``clk_cfg`` with release 2.0's settings from the derivative's clock pin, so its arrivals are
+the derivative's own, and the parent balances its tree to the derivative's arrival table in the integration notes.

@@ -8,9 +8,12 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export OUTLINE_CORE_AREA = 2.160 2.160 163.944 108.540
 export OUTLINE_DIE_AREA = 0 0 166.104 110.700
 export CHECK_UTILIZATION = 65
-export CHECK_SPINE = 18.0 26.0
+# The spine between the slice SRAM columns is 4 um wider than release 2.0's, for the window logic that the 8.6 um
+# lower mid band no longer holds (trials compact_c1 and compact_c2, runs/compact_trials.rst).
+export FLOORPLAN_SPINE = 26.0
+export CHECK_SPINE = 24.0 28.0
 
 # Placement
-# The cells cover about 62% of the rows that macros, halos, hold strips and half of each mouth leave free, above the
+# The cells cover 64.6% of the rows that macros, halos, hold strips and mouths leave free at the floorplan, above the
 # kit's default of 0.60, so the derivative sets its own target density.
 export PLACE_DENSITY = 0.66

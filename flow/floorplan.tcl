@@ -71,8 +71,9 @@ place_on_grid [lindex $weights 0] $weight_x $weight_y R0
 
 # Pin mouths in front of each SRAM
 # Past the halo, a soft blockage keeps a strip clear of logic in global placement, so that the hold buffers of the SRAM
-# inputs can be placed there later. A partial blockage beyond it holds the channel mouth at half density, which leaves
-# routing tracks for about 140 pins an SRAM.
+# inputs can be placed there later. A partial blockage beyond it holds global placement to half density there, and the
+# detailed placer then moves every cell out of it (run r2s has none in any mouth), so that the mouth leaves its routing
+# tracks to the 140 pins of the SRAM.
 set halo $::env(MACRO_ROWS_HALO_X)
 set hold_strip $::env(FLOORPLAN_HOLD_STRIP)
 set mouth_depth $::env(FLOORPLAN_MOUTH_DEPTH)
