@@ -190,7 +190,7 @@ eco: final
 		ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF=$(RESULTS)/6_final.spef \
 		ECO_ROUTE=$(ECO_ROUTE) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	scripts/utilization $(ECO_RESULTS)/6_final.odb
+	scripts/utilization $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
 	scripts/slvt_share $(ECO_RESULTS)/6_final.odb
 	scripts/check_floorplan --config $(FLOW_CONFIG) $(ECO_RESULTS)/6_final.odb $(RESULTS)/2_floorplan.odb
 	scripts/layout_picture $(ECO_RESULTS)/6_final.odb build/pictures/$(ECO_VARIANT).png

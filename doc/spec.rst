@@ -626,9 +626,9 @@ the core is 106.38 um high, and two SRAMs of 42 um stacked in a column leave 22.
      - See "Outline" above
 
 The pins keep release 2.0's names, directions, sides, order and layers, and are spread by the same script over the new
-edges: the 92 ``sl_`` and ``vi_`` pins over the mid band at 0.222 um, the 105 ``res_`` pins over the east edge at
-0.994 um, and the 98 south pins from x = 61.2 um at 1.044 um. ``clk_core`` enters at x = 117.552 um and ``clk_cfg``
-at x = 116.496 um. ``scripts/check_floorplan --config flow/compact.mk`` holds the placed design to the derivative's
+edges: the 92 ``sl_`` and ``vi_`` pins over the mid band about 0.22 um apart, the 105 ``res_`` pins over the east
+edge about 0.99 um apart, and the 98 south pins from x = 65.2 to 162.4 um, about 1.00 um apart. ``clk_core`` enters at
+x = 119.3 um and ``clk_cfg`` at x = 118.3 um. ``scripts/check_floorplan --config flow/compact.mk`` holds the placed design to the derivative's
 targets: 65% within one point, its die, the 2 x 2 block with a spine of 24 to 28 um, the halos, hold strips and
 mouths, and the pin sides.
 

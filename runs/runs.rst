@@ -264,6 +264,36 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (67,041 placed)
      - 174.7 x 115.0 um core, 57.9%
+   * - ``compact_c1``
+     - ``40bf240``, compact derivative, release 2.0's floorplan in the 166.104 x 110.700 um die
+     - global routing after the tree stage
+     - -5.37 (global routing)
+     - -0.017
+     - +15.22
+     - none
+     - not routed
+     - 63,503
+     - 161.8 x 106.4 um core, 67.6%
+   * - ``compact_c2``
+     - ``40bf240``, compact derivative, spine 26 um
+     - global routing after the tree stage
+     - +4.07 (global routing)
+     - 0
+     - +15.08
+     - none
+     - not routed
+     - 63,503
+     - 161.8 x 106.4 um core, 67.6%
+   * - ``compact_c3``
+     - ``40bf240``, compact derivative, mouths 2.16 um
+     - global routing after the tree stage
+     - -6.44 (global routing)
+     - -0.012
+     - +15.07
+     - none
+     - not routed
+     - 63,503
+     - 161.8 x 106.4 um core, 67.6%
 
 Records:
 
@@ -293,3 +323,4 @@ Records:
    r2a
    r2r
    r2s
+   compact_trials

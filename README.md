@@ -115,19 +115,20 @@ doc/integration.rst, "Release 2.0".
 | Command | What it does |
 |---|---|
 | `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks with the tag age probe, the tag age fault run, coverage and mutants, and the four-state reset check |
-| `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement, and the placement checks beside `signoff run --early` on the placed database, each step logged in `build/ci` (the CI command) |
-| `make place` | The flow through global placement with the floorplan, SLVT and utilization checks |
+| `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement of release 2.0 beside the compact derivative's floorplan and global placement, and the placement checks beside `signoff run --early` on each placed database, each step logged in `build/ci` (the CI command) |
+| `make place` | The flow through global placement with the floorplan, SLVT and utilization checks. `FLOW_VARIANT=compact` (or any variant named `compact*`) builds the compact derivative from `flow/compact.mk` and base's synthesized database, and `scripts/check_floorplan --config` reads each configuration's targets |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database |
 | `make final` | Clock trees, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
 | `make clock-report-tree` | The clock report of the tree stage (`4_1_cts.odb`) at SS, TT and FF on placement estimates (`build/reports/FLOW_VARIANT/clock_tree_*.txt`) |
-| `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`) |
+| `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`, the derivative's in `build/signoff/compact/extract`) |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `base_eco`. It passes the layout on unchanged when the extraction that `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name shows no violation; otherwise it sizes again the clock branches more than 5 ps off the ungated mean at SS, buffers scan outputs, splits slew nets, upsizes clock drivers over 66 ps at SS, repairs setup and hold to the ECO's margins, and routes again either every signal (`ECO_ROUTE=all`) or the changed nets (`ECO_ROUTE=touched`) |
-| `make signoff` | Everything from a clean checkout: GDS, extraction, the timing ECO (`base_eco`), the scan shift test and every sign-off check in both modes on that layout, then the views and reports of `base_eco` |
-| `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): early and late Liberty models and the SDC of each mode at SS and FF, the abstract LEF (held to release 1.2's pins and outline by `make abstract-check`), GDS, netlist and SPEF, each read back, with every port of each model timed against the netlist |
+| `make signoff` | Everything from a clean checkout, for release 2.0 (`base`, on `NUM_CORES`) and the compact derivative (`compact`, on `COMPACT_CORES`, default 7) side by side from one synthesis, each with its log in `build/logs`: GDS, extraction, the timing ECO (`base_eco`, `compact_eco`), the scan shift test and every sign-off check in both modes on that layout, then its views and reports (`make signoff-layout` runs one configuration) |
+| `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): early and late Liberty models and the SDC of each mode at SS and FF, the abstract LEF (held to release 1.2's pins and outline by `make abstract-check`, and the derivative's to release 1.2's pin names, directions, layers, sides and order), GDS, netlist and SPEF, each read back, with every port of each model timed against the netlist |
 | `make reports` | Stage balance and result latency into `build/views/LAYOUT/`; clock reports of the routed layout and of the tree stage, hold buffers, power groups and worst paths into `build/reports/LAYOUT/` |
 | `make hold-report` | The hold buffers of `LAYOUT` by class (SRAM inputs, scan shift, input ports, functional) and by the first stage database that holds them, read from the stage databases of `FLOW_VARIANT` and the ECO variants in `HOLD_ECO` (`build/reports/LAYOUT/hold_buffers.txt`) |
 | `make power-report` | OpenSTA's power groups of `LAYOUT` at the workload, with the clock group split into clock buffers, clock gates and dummy loads, on the TT extraction and workload activity of its sign-off (`PARASITICS`, `ACTIVITY`) (`build/reports/LAYOUT/power_groups.txt`) |
 | `make views-record` | The record of the views and reports (`snowcap_mrf_views.txt`), after both |
+| `make congestion-map` | Global routing of `MAP_ODB` (default the variant's `5_1_grt.odb`) again with the flow's layers, its overflowing edges (`build/reports/MAP_NAME/congestion.rpt`) and a picture of the congestion (`build/pictures/MAP_NAME_congestion.png`) |
 | `make gate-checks` | Every bench run again, and `test=tag_age`, with the clock-gate checks bound into the lanes and the window and the tag age probe into the loader |
 | `make tag-age-fault` | `test=jumps` on release 1.1's loader, which must stop at the tag age assertion |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
@@ -146,4 +147,4 @@ project's sign-off. Builds go to `build/`.
 - [doc/verification.rst](doc/verification.rst): bench runs and their results
 - [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what the parent provides
-- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst) and the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst)
+- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), and the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst)
