@@ -228,18 +228,19 @@ views: final
 	done
 
 # Pins and outline of the abstract against release 1.2's, on which the parent's floorplan is built. The compact
-# derivative keeps release 1.2's pin names, directions, layers, sides and order, at its own positions.
+# derivative keeps release 1.2's pin names, directions, layers, sides and order, at the positions and outline of its
+# own listing (run compact_c2).
 ABSTRACT_RELEASE = tests/cases/abstract_release_1_2.txt
 ifeq ($(CONFIGURATION),snowcap_mrf_compact)
-ABSTRACT_COMPARE = --expect-order
+ABSTRACT_COMPARE = --expect-order $(ABSTRACT_RELEASE) --expect tests/cases/abstract_compact_2_1.txt
 else
-ABSTRACT_COMPARE = --expect
+ABSTRACT_COMPARE = --expect $(ABSTRACT_RELEASE)
 endif
 
 .PHONY: abstract-check
 
 abstract-check:
-	scripts/abstract_pins $(VIEWS)/snowcap_mrf.lef --out $(VIEWS)/abstract_pins.txt $(ABSTRACT_COMPARE) $(ABSTRACT_RELEASE)
+	scripts/abstract_pins $(VIEWS)/snowcap_mrf.lef --out $(VIEWS)/abstract_pins.txt $(ABSTRACT_COMPARE)
 
 # Record of the views, written from the read-back once the views and both reports exist
 views-record:
