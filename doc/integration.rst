@@ -495,6 +495,169 @@ What the views leave out
 * The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
 * The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).
 
+Compact derivative
+------------------
+
+The compact derivative implements release 2.0's netlist again in a die of 166.104 x 110.700 um (18,387.7 um2, 13.9%
+smaller), for an array floorplan that places many copies of the block (see :doc:`spec`, "Compact derivative"). Its
+ports, pin sides, pin order along each side and pin layers are release 2.0's, its scan chains have the same count,
+ports and domains, and its function, constraints and budgets are the same. Its views are built by ``make views`` from
+the layout ``compact_eco`` (in run ``compact_c2``, ``compact_c2_eco``).
+
+.. list-table:: Signal pins of the compact derivative (run ``compact_c2``)
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Layer
+     - First
+     - Last
+     - Order
+   * - Slice load
+     - West
+     - M4
+     - 45.276
+     - 59.676
+     - as in release 2.0
+   * - Voxel issue
+     - West
+     - M4
+     - 59.868
+     - 65.436
+     - as in release 2.0
+   * - Results
+     - East
+     - M4
+     - 3.660
+     - 107.052
+     - as in release 2.0
+   * - Scan inputs
+     - South
+     - M5
+     - 65.196
+     - 74.220
+     - as in release 2.0
+   * - Configuration inputs
+     - South
+     - M5
+     - 75.180
+     - 116.316
+     - as in release 2.0
+   * - Clocks and resets
+     - South
+     - M5
+     - 117.324
+     - 120.348
+     - ``rst_cfg_n``, ``clk_cfg`` (118.332), ``clk_core`` (119.340), ``rst_core_n``
+   * - Configuration outputs
+     - South
+     - M5
+     - 121.308
+     - 153.420
+     - as in release 2.0
+   * - Scan outputs
+     - South
+     - M5
+     - 154.428
+     - 162.444
+     - as in release 2.0
+
+The derivative's clock arrivals are its own. Balance the parent's tree of each copy to the late mean of the table
+below at each corner, as for release 2.0, or the port budgets no longer hold.
+
+.. list-table:: Clock arrival at the registers of run ``compact_c2`` (ps), ``make clock-report`` on sign-off's extraction
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Late min
+     - Late mean
+     - Late max
+     - Skew
+     - Early min
+     - Early mean
+     - Early max
+   * - ``clk_core``
+     - SS
+     - 5,111
+     - 230.1
+     - 239.3
+     - 257.3
+     - 27.2
+     - 193.1
+     - 200.9
+     - 217.7
+   * - ``clk_cfg``
+     - SS
+     - 233
+     - 168.6
+     - 181.4
+     - 188.4
+     - 19.8
+     - 142.6
+     - 153.9
+     - 163.6
+   * - ``clk_core``
+     - TT
+     - 5,111
+     - 173.6
+     - 180.1
+     - 194.5
+     - 20.9
+     - 146.5
+     - 152.1
+     - 165.4
+   * - ``clk_cfg``
+     - TT
+     - 233
+     - 119.5
+     - 130.3
+     - 137.5
+     - 18.0
+     - 101.9
+     - 111.3
+     - 119.9
+   * - ``clk_core``
+     - FF
+     - 5,111
+     - 140.3
+     - 146.9
+     - 159.7
+     - 19.4
+     - 119.9
+     - 124.7
+     - 136.2
+   * - ``clk_cfg``
+     - FF
+     - 233
+     - 92.6
+     - 102.3
+     - 109.5
+     - 17.0
+     - 79.5
+     - 87.9
+     - 95.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative against release 2.0
+   * - Outline
+     - 166.104 x 110.700 um against 179.010 x 119.340 um
+   * - Ports, pin sides, order and layers
+     - Unchanged, at new positions (``make abstract-check`` compares them with release 1.2's listing)
+   * - Clock arrival at the registers
+     - The derivative's own, in the table above
+   * - Supply pins
+     - M9 straps at the same 10.8 um pitch, 15 of each supply over the narrower core
+   * - Power and IR drop
+     - 58.165 mW at the workload and 1.555% of static IR drop in run ``compact_c2`` (estimates, typical SRAM views),
+       against 58.17 mW and 1.406%; the parent's share of the IR budget stays 1%
+   * - Scan chains
+     - Same count, ports and domains, with the order of the derivative's own layout
+
 Release 2.0
 -----------
 

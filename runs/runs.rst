@@ -294,6 +294,17 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - not routed
      - 63,503
      - 161.8 x 106.4 um core, 67.6%
+   * - ``compact_c2`` (routed)
+     - ``acdf87d``, trial ``compact_c2`` carried to sign-off with ``--record``, the target finished by hand after the
+       ECO
+     - GDS, one sign-off run, views and reports
+     - +15.48
+     - 0
+     - +8.65
+     - none
+     - 0
+     - 63,503 (67,138 placed)
+     - 161.8 x 106.4 um core, 67.6%
 
 Records:
 
@@ -324,3 +335,4 @@ Records:
    r2r
    r2s
    compact_trials
+   compact_c2

@@ -22,6 +22,16 @@ router's own report, and ended at 0 markers. The earlier release run `r2r` at `3
 signed off too, but its ECO route had ended at 50 router markers that the ECO did not judge; `aad048c` removes their
 causes. Release 1.2 is commit `2c4ca40` (run `full7`), and releases 1.0 to 1.2 stay buildable from their commits.
 
+**Release 2.1, the compact derivative, is under way and not released.** It implements release 2.0's netlist again in a
+die of 166.104 x 110.700 um (18,387.7 um2, 13.9% smaller) from 65% starting utilization (doc/spec.rst, "Compact
+derivative"). Three floorplan trials went through the tree stage and global routing
+([runs/compact_trials.rst](runs/compact_trials.rst)), and the best, with a 26 um spine, was carried to sign-off in the
+development run `compact_c2` at commit `acdf87d` ([runs/compact_c2.rst](runs/compact_c2.rst)): `SIGNOFF PASS
+snowcap_mrf_compact: 28 passed` with `--record`, every view built and read back, and every target of the derivative
+met. That run finished its `make signoff-layout` by hand after the ECO (a report step of `make eco` was fixed in
+`a0c3e29`), so it is not the release run. The release run, one `make signoff` of both configurations on a clean clone
+with `--release`, has not been made yet, and release 2.0's layout has not yet been rebuilt beside the derivative.
+
 ## Targets and measured results
 
 Release 2.0's figures are from run `r2s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `aad048c`, and `make
@@ -59,6 +69,34 @@ report (`make clock-report`) on sign-off's extraction with the 5% derate, with s
 
 `signoff/pending` is empty. `runs/signoff.csv` holds the figures that run `r2a` recorded (`--record`); `r2s`'s
 `record` check held its figures within 2% of them.
+
+## Targets of the compact derivative
+
+Figures of run `compact_c2` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_c2_eco` at `acdf87d`, and `make
+reports` in the same run), with release 2.0's from run `r2s` beside them. Times are in ps; clock figures are the
+project's clock report on sign-off's extraction, with sign-off's own figures in brackets.
+
+| Target | Compact derivative (`compact_c2`) | Release 2.0 (`r2s`) |
+|---|---|---|
+| Die at most 18,500 um2, aspect 1.49 to 1.51 | 166.104 x 110.700 um, 18,387.7 um2, 1.5005 | 179.010 x 119.340 um, 21,363.1 um2 |
+| Starting utilization 65% within one point; free-row density | 64.99%; 64.6% at the floorplan, 65.0% placed, 67.6% routed | 55.67%; 52.5%, 52.8%, 55.0% |
+| Setup and hold at SS, TT and FF | setup +15.48 / +204.6 / +260.6, hold +29.1 / +16.6 / +8.65 | +13.36 / +235.4 / +280.7, +26.8 / +17.8 / +8.26 |
+| `clk_core` mean insertion at most 260 at SS | 239.3 (220.1) | 239.0 (219.6) |
+| `clk_core` skew at most 40, 30, 25 at SS, TT, FF | 27.2, 20.9, 19.4 (25.9) | 24.4, 19.3, 17.4 (23.0) |
+| Each branch within 10 of the ungated mean | -5.9 to +7.4, -3.9 to +5.6, -5.6 to +4.9 | +7.6, -5.0, -7.0 |
+| Hold buffers added by the flow, at most 2,202 | 2,063 (SRAM 598, scan 499, ports 725, functional 241) | 1,937 |
+| Power at most 58.17 mW, clock group reported | 58.165 mW, clock group 2.875 mW (estimate) | 58.17 mW, 2.87 mW |
+| Port budgets, slew, capacitance, fanout | met; port skew 12.0, clock pin slew 35.4 at TT | met; 10.5, 35.1 |
+| SLVT at most 25% | 22.4% | 22.8% |
+| Static IR drop at most 3% | 1.555% (estimate) | 1.406% (estimate) |
+| Latency, throughput, stage balance | 59 cycles on each of 1,024 indices, 26.00 cycles a voxel, 20 of 20 stages at 15.5 to 73.7 | 59, 26.00, 20 of 20 |
+| Routing | no global-routing overflow; sign-off 0 router violations and 0 DRC markers in the windows that its deck samples; the ECO's router 0 markers | the same, DRC in 44 windows |
+| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, all read back; Liberty 2.9 to 4.2 more pessimistic than flat; pins in release 1.2's names, sides, order and layers | 7 of 7, 3.0 to 4.1 |
+| SIGNOFF PASS with `--release` on both configurations in one run | not run yet; `compact_c2` passed without `--release` | `r2s` |
+
+The derivative's SRAM clock of slice SRAM 3 arrives 2.7 ps before the register mean at SS, outside the design value of
+0 to 15 ps late. `make signoff` of both configurations is expected to take about 4 hours 15 minutes, from the stage
+times of `compact_c2` on 7 threads; it has not been timed.
 
 ## Clock tree of release 2.0
 
@@ -109,6 +147,11 @@ doc/integration.rst, "Release 2.0".
   identical but for source-line attributes.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
   Sign-off's IR check is the only IR figure.
+- The compact derivative's figures come from the development run `compact_c2`, which ran on a trial variant and
+  finished its target by hand after the ECO. Its detailed routing peaked at 19.2 GB, and release 2.0's at 20.3 GB in
+  `r2s`, so the two side by side in `make signoff` need about 40 GB of the machine's 47 GB; that has not been tried.
+- The detailed placer keeps every pin mouth empty, although each is a partial blockage at 50%
+  (runs/compact_trials.rst). `scripts/utilization` counts the mouths whole in the free-row density.
 
 ## Using the repository
 
