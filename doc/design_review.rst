@@ -337,7 +337,7 @@ The compact derivative was reviewed against the requirements and its plan, with 
        derivative's abstract is compared with release 1.2's listing in pin names, directions, layers, sides and order,
        but not positions (``scripts/abstract_pins --expect-order``).
      - Each check seen to fail on a bad input for each configuration (``runs/compact_trials.rst``), and ``make views``
-       of both configurations.
+       of both configurations in release run ``r21``, where both abstract checks passed.
    * - 32
      - A pin mouth is a partial blockage at 50%, and the free-row budget counted half of it. The detailed placer keeps
        every cell out of a partial blockage, so release 2.0's mouths hold no cell (``r2s``), its free rows are 423 um2
@@ -347,5 +347,5 @@ The compact derivative was reviewed against the requirements and its plan, with 
      - ``scripts/utilization`` counts each mouth whole. ``flow/tapcell.tcl`` moves a tap out of a mouth to its nearer
        side (38 taps in the derivative, none in release 2.0). The derivative's mouth depth is derived for an empty
        mouth (doc/spec.rst, "Compact derivative").
-     - Trials ``compact_c1`` to ``compact_c3`` and the floorplan databases of release 2.0, whose hashes equal
-       ``r2s``'s.
+     - Trials ``compact_c1`` to ``compact_c3``, and release run ``r21``, whose floorplan, placement, tree, routed and
+       ECO databases of release 2.0 equal ``r2s``'s.

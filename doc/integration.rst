@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-SNOWCAP-MRF is a flat ASAP7 hard macro, 179.010 um wide and 119.340 um high. Each reconstruction core places one copy
-beside its data-term engine. The west edge faces the volume DMA and the update scheduler, the east edge faces the
-data-term engine, and the south edge takes configuration, clocks, resets and scan. The north edge has no pins. The
-ports, registers and protocols are specified in :doc:`interface`, and the clocking and floorplan in :doc:`spec`.
+SNOWCAP-MRF is a flat ASAP7 hard macro, 179.010 um wide and 119.340 um high (its compact derivative, 166.104 by 110.700
+um, is under "Compact derivative (release 2.1)"). Each reconstruction core places one copy beside its data-term engine.
+The west edge faces the volume DMA and the update scheduler, the east edge faces the data-term engine, and the south
+edge takes configuration, clocks, resets and scan. The north edge has no pins. The ports, registers and protocols are
+specified in :doc:`interface`, and the clocking and floorplan in :doc:`spec`.
 
 Pins
 ----
@@ -495,16 +496,19 @@ What the views leave out
 * The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
 * The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).
 
-Compact derivative
-------------------
+Compact derivative (release 2.1)
+--------------------------------
 
-The compact derivative implements release 2.0's netlist again in a die of 166.104 x 110.700 um (18,387.7 um2, 13.9%
-smaller), for an array floorplan that places many copies of the block (see :doc:`spec`, "Compact derivative"). Its
-ports, pin sides, pin order along each side and pin layers are release 2.0's, its scan chains have the same count,
-ports and domains, and its function, constraints and budgets are the same. Its views are built by ``make views`` from
-the layout ``compact_eco`` (in run ``compact_c2``, ``compact_c2_eco``).
+Release 2.1 adds the compact derivative and keeps release 2.0 as it is. The compact derivative implements release 2.0's
+netlist again in a die of 166.104 x 110.700 um (18,387.7 um2, 13.9% smaller), for an array floorplan that places many
+copies of the block (see :doc:`spec`, "Compact derivative"). Its ports, pin sides, pin order along each side and pin
+layers are release 2.0's, its scan chains have the same count, ports and domains, and its function, constraints and
+budgets are the same. Its views come from the release run ``r21`` at commit ``1bea7f0`` (``make signoff`` on a clean
+clone, ``SIGNOFF PASS`` at the release bars on both configurations), built by ``make views`` from the layout
+``compact_eco``. That layout and its views are equal to those of the development run ``compact_c2``
+(``compact_c2_eco``), so the figures below hold for both runs.
 
-.. list-table:: Signal pins of the compact derivative (run ``compact_c2``)
+.. list-table:: Signal pins of the compact derivative (run ``r21``)
    :header-rows: 1
 
    * - Group
@@ -565,7 +569,7 @@ the layout ``compact_eco`` (in run ``compact_c2``, ``compact_c2_eco``).
 The derivative's clock arrivals are its own. Balance the parent's tree of each copy to the late mean of the table
 below at each corner, as for release 2.0, or the port budgets no longer hold.
 
-.. list-table:: Clock arrival at the registers of run ``compact_c2`` (ps), ``make clock-report`` on sign-off's extraction
+.. list-table:: Clock arrival at the registers of the compact derivative in run ``r21`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
 
    * - Clock
@@ -653,7 +657,7 @@ below at each corner, as for release 2.0, or the port budgets no longer hold.
    * - Supply pins
      - M9 straps at the same 10.8 um pitch, 15 of each supply over the narrower core
    * - Power and IR drop
-     - 58.165 mW at the workload and 1.555% of static IR drop in run ``compact_c2`` (estimates, typical SRAM views),
+     - 58.165 mW at the workload and 1.555% of static IR drop in run ``r21`` (estimates, typical SRAM views),
        against 58.17 mW and 1.406%; the parent's share of the IR budget stays 1%
    * - Scan chains
      - Same count, ports and domains, with the order of the derivative's own layout
@@ -664,6 +668,8 @@ Release 2.0
 Release 2.0 is built again from the RTL, which now holds the loader fix of release 1.2, and has a clock tree of
 ``clk_core`` designed for a short and balanced insertion (see :doc:`spec`, "Clock tree"). Its views come from the
 release run ``r2s`` at commit ``aad048c`` (``make signoff`` on a clean clone, ``SIGNOFF PASS`` at the release bars).
+Release 2.1's run ``r21`` built release 2.0 again beside the derivative, and its layout and views are equal to
+``r2s``'s.
 
 The insertion delay of ``clk_core`` is shorter by 81.8 ps at SS, 52.2 ps at TT and 35.8 ps at FF, so the parent must
 balance its tree again to the new arrivals, or the port budgets no longer hold. Take the late mean of the table below

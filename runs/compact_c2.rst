@@ -153,7 +153,8 @@ and the position comparison with release 1.2's listing failed on the derivative'
 
 Not run: the release run, ``make signoff`` of both configurations on a clean clone. This run's layout came from the
 trial variant and a hand-run end of the target, so the release run must show that the variant ``compact`` gives the
-same layout from an empty ``build/``.
+same layout from an empty ``build/``. The release run ``r21`` (``r21.rst``) did: its ``compact_eco`` has this run's DEF,
+netlist, views and reports.
 
 .. figure:: compact_c2_final.png
 

@@ -305,6 +305,26 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (67,138 placed)
      - 161.8 x 106.4 um core, 67.6%
+   * - ``r21`` (release 2.0)
+     - ``1bea7f0``, one ``make signoff`` of both configurations on a clean clone; release 2.1, same layout as ``r2s``
+     - GDS, whole sign-off run, views and reports; the release run
+     - +13.36
+     - 0
+     - +8.26
+     - none
+     - 0
+     - 63,503 (67,041 placed)
+     - 174.7 x 115.0 um core, 57.9%
+   * - ``r21`` (compact derivative)
+     - ``1bea7f0``, the same run; same layout as ``compact_c2``
+     - GDS, whole sign-off run, views and reports; the release run
+     - +15.48
+     - 0
+     - +8.65
+     - none
+     - 0
+     - 63,503 (67,138 placed)
+     - 161.8 x 106.4 um core, 67.6%
 
 Records:
 
@@ -336,3 +356,4 @@ Records:
    r2s
    compact_trials
    compact_c2
+   r21

@@ -22,21 +22,28 @@ router's own report, and ended at 0 markers. The earlier release run `r2r` at `3
 signed off too, but its ECO route had ended at 50 router markers that the ECO did not judge; `aad048c` removes their
 causes. Release 1.2 is commit `2c4ca40` (run `full7`), and releases 1.0 to 1.2 stay buildable from their commits.
 
-**Release 2.1, the compact derivative, is under way and not released.** It implements release 2.0's netlist again in a
-die of 166.104 x 110.700 um (18,387.7 um2, 13.9% smaller) from 65% starting utilization (doc/spec.rst, "Compact
-derivative"). Three floorplan trials went through the tree stage and global routing
-([runs/compact_trials.rst](runs/compact_trials.rst)), and the best, with a 26 um spine, was carried to sign-off in the
-development run `compact_c2` at commit `acdf87d` ([runs/compact_c2.rst](runs/compact_c2.rst)): `SIGNOFF PASS
-snowcap_mrf_compact: 28 passed` with `--record`, every view built and read back, and every target of the derivative
-met. That run finished its `make signoff-layout` by hand after the ECO (a report step of `make eco` was fixed in
-`a0c3e29`), so it is not the release run. The release run, one `make signoff` of both configurations on a clean clone
-with `--release`, has not been made yet, and release 2.0's layout has not yet been rebuilt beside the derivative.
+**Release 2.1 is commit `1bea7f0`, signed off by run `r21`, with nothing open.** It adds the compact derivative,
+which implements release 2.0's netlist again in a die of 166.104 x 110.700 um (18,387.7 um2, 13.9% smaller) from 65%
+starting utilization (doc/spec.rst, "Compact derivative"), and keeps release 2.0 as it is. Run `r21` is `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `1bea7f0` with an empty `build/`
+([runs/r21.rst](runs/r21.rst)): from one synthesis it built both configurations side by side, release 2.0 on 8 threads
+and the derivative on 7, in 3 hours 44 minutes, and gave `SIGNOFF PASS snowcap_mrf: 28 passed` and `SIGNOFF PASS
+snowcap_mrf_compact: 28 passed` (not applicable in each: lock, frozen, antenna, rebuilt, levels, faults) with nothing
+pending, then built and read back both sets of views. Release 2.0's layout came out as `r2s`'s: its routed and ECO
+layouts (DEF and netlist), its views and its clock, hold and power reports are equal file for file, and sign-off's
+figures too but for the mutant draw, which set the held-open exp2 gate aside. The derivative's layout came out as that
+of the development run `compact_c2` ([runs/compact_c2.rst](runs/compact_c2.rst)), the best of three floorplan trials
+([runs/compact_trials.rst](runs/compact_trials.rst)). As in `r2s`, the clone had no locked copy beside it, so its
+`lock` check had nothing to compare; `signoff lock` in the project's checkout passed with the same locked files.
 
 ## Targets and measured results
 
 Release 2.0's figures are from run `r2s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `aad048c`, and `make
 reports` in the same run); release 1.2's are from run `full7` at `2c4ca40`. The clock figures are the project's clock
-report (`make clock-report`) on sign-off's extraction with the 5% derate, with sign-off's own figures in brackets.
+report (`make clock-report`) on sign-off's extraction with the 5% derate, with sign-off's own figures in brackets. Run
+`r21` built release 2.0 again beside the derivative and gave the same layout, views and figures, but for the RTL
+bench's run time and the mutant draw:
+28 of 30 (93.3%) and 19 of 20 (95.0%), with the held-open exp2 gate (number 15) set aside.
 
 | Target (specification) | Release 2.0 (`r2s`) | Release 1.2 (`full7`) | Source |
 |---|---|---|---|
@@ -72,11 +79,11 @@ report (`make clock-report`) on sign-off's extraction with the 5% derate, with s
 
 ## Targets of the compact derivative
 
-Figures of run `compact_c2` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_c2_eco` at `acdf87d`, and `make
-reports` in the same run), with release 2.0's from run `r2s` beside them. Times are in ps; clock figures are the
-project's clock report on sign-off's extraction, with sign-off's own figures in brackets.
+Figures of run `r21` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco` at `1bea7f0`, and `make reports`
+in the same run), with release 2.0's from run `r2s` beside them; `r21`'s release 2.0 figures are the same. Times are in
+ps; clock figures are the project's clock report on sign-off's extraction, with sign-off's own figures in brackets.
 
-| Target | Compact derivative (`compact_c2`) | Release 2.0 (`r2s`) |
+| Target | Compact derivative (`r21`) | Release 2.0 (`r2s`) |
 |---|---|---|
 | Die at most 18,500 um2, aspect 1.49 to 1.51 | 166.104 x 110.700 um, 18,387.7 um2, 1.5005 | 179.010 x 119.340 um, 21,363.1 um2 |
 | Starting utilization 65% within one point; free-row density | 64.99%; 64.6% at the floorplan, 65.0% placed, 67.6% routed | 55.67%; 52.5%, 52.8%, 55.0% |
@@ -92,11 +99,12 @@ project's clock report on sign-off's extraction, with sign-off's own figures in 
 | Latency, throughput, stage balance | 59 cycles on each of 1,024 indices, 26.00 cycles a voxel, 20 of 20 stages at 15.5 to 73.7 | 59, 26.00, 20 of 20 |
 | Routing | no global-routing overflow; sign-off 0 router violations and 0 DRC markers in the windows that its deck samples; the ECO's router 0 markers | the same, DRC in 44 windows |
 | Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, all read back; Liberty 2.9 to 4.2 more pessimistic than flat; pins in release 1.2's names, sides, order and layers | 7 of 7, 3.0 to 4.1 |
-| SIGNOFF PASS with `--release` on both configurations in one run | not run yet; `compact_c2` passed without `--release` | `r2s` |
+| SIGNOFF PASS with `--release` on both configurations in one run | `SIGNOFF PASS snowcap_mrf_compact: 28 passed` in `r21` | `SIGNOFF PASS snowcap_mrf: 28 passed` in `r21` (and alone in `r2s`) |
+| `make signoff` of both side by side within about 4.5 hours | 3 hours 44 minutes; peak memory 43.8 GB of 47 GB, in the two ECO routes | 3 hours 46 minutes alone in `r2s` |
 
 The derivative's SRAM clock of slice SRAM 3 arrives 2.7 ps before the register mean at SS, outside the design value of
-0 to 15 ps late. `make signoff` of both configurations is expected to take about 4 hours 15 minutes, from the stage
-times of `compact_c2` on 7 threads; it has not been timed.
+0 to 15 ps late; it helps hold into that SRAM and costs setup only on its inputs. Its power is 0.005 mW under the bar,
+on typical SRAM views (an estimate).
 
 ## Clock tree of release 2.0
 
@@ -147,9 +155,9 @@ doc/integration.rst, "Release 2.0".
   identical but for source-line attributes.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
   Sign-off's IR check is the only IR figure.
-- The compact derivative's figures come from the development run `compact_c2`, which ran on a trial variant and
-  finished its target by hand after the ECO. Its detailed routing peaked at 19.2 GB, and release 2.0's at 20.3 GB in
-  `r2s`, so the two side by side in `make signoff` need about 40 GB of the machine's 47 GB; that has not been tried.
+- `make signoff` runs both configurations side by side: in `r21` the machine held up to 39.3 GB in the two detailed
+  routes and 43.8 GB in the two ECO routes, of its 47 GB, with 4.5 GB left free. A machine with less memory must run
+  `make signoff-layout` of each configuration in turn.
 - The detailed placer keeps every pin mouth empty, although each is a partial blockage at 50%
   (runs/compact_trials.rst). `scripts/utilization` counts the mouths whole in the free-row density.
 
@@ -190,4 +198,4 @@ project's sign-off. Builds go to `build/`.
 - [doc/verification.rst](doc/verification.rst): bench runs and their results
 - [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what the parent provides
-- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), and the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst)
+- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst), and release 2.1's run [`r21`](runs/r21.rst)
