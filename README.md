@@ -184,7 +184,7 @@ doc/integration.rst, "Release 2.0".
 | `make tag-age-fault` | `test=jumps` on release 1.1's loader, which must stop at the tag age assertion |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 
-The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative. On a clean clone of `fb57b23` with an empty `HOME` it passed its 16 steps in 904 s (15.1 minutes).
+The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative. On a clean clone of `1852a48` with an empty `HOME` it passed its 16 steps in 894 s (14.9 minutes).
 
 Tools: OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout's Python module (`PYTHON_EXE`), Python 3.11, and the installed `signoff` command, which is the
