@@ -36,6 +36,12 @@ of the development run `compact_c2` ([runs/compact_c2.rst](runs/compact_c2.rst))
 ([runs/compact_trials.rst](runs/compact_trials.rst)). As in `r2s`, the clone had no locked copy beside it, so its
 `lock` check had nothing to compare; `signoff lock` in the project's checkout passed with the same locked files.
 
+![Routed layout of the compact derivative](runs/compact_c2_final.png)
+
+The picture shows the compact derivative's routed layout after the ECO, drawn in run `r21` (`compact_eco`) and byte for
+byte the picture of run `compact_c2`, whose name it keeps: the slice SRAMs as a 2 x 2 block on the west with their pin
+edges facing a 26 um spine between the columns, and the weight SRAM on the east, in the same colours.
+
 ## Targets and measured results
 
 Release 2.0's figures are from run `r2s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `aad048c`, and `make
