@@ -8,11 +8,17 @@ RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/asap7/snowcap_mrf/$(FLOW_VARIANT)
 BASE_RESULTS = $(WORK_HOME)/results/asap7/snowcap_mrf/base
 
-# Each configuration has its own flow settings and sign-off configuration: release 2.0 is the variant base, and the
-# compact derivative every variant whose name starts with compact. Their ECOs add _eco. The derivative takes base's
+# Each configuration has its own flow settings and sign-off configuration: release 2.0 is the variant base, the
+# compact derivative every variant whose name starts with compact, and the 1.25 GHz grade every variant whose name
+# starts with fast, which synthesizes its own file list. Their ECOs add _eco. The derivative takes base's
 # synthesized database as its own, and the flow is told never to remake it, because the flow's synthesis step would
 # otherwise run again for a new variant.
-ifneq ($(filter compact%,$(FLOW_VARIANT)),)
+ifneq ($(filter fast%,$(FLOW_VARIANT)),)
+CONFIGURATION = snowcap_mrf_fast
+FLOW_CONFIG = flow/fast.mk
+SIGNOFF_DIR = build/signoff/fast
+SYNTH_KEPT =
+else ifneq ($(filter compact%,$(FLOW_VARIANT)),)
 CONFIGURATION = snowcap_mrf_compact
 FLOW_CONFIG = flow/compact.mk
 SIGNOFF_DIR = build/signoff/compact
@@ -292,10 +298,29 @@ clean-flow:
 # Model, vectors and benches
 PYTHON ?= python3
 SIGNOFF = signoff run signoff/$(CONFIGURATION).toml
-LANE_BENCH = build/lane/verilator/Vsnowcap_lane_tb
-LANE_SOURCES = rtl/snowcap_lane_rom_pkg.sv rtl/snowcap_lane_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/snowcap_clock_gate.sv \
-	$(filter rtl/snowcap_lane_%.sv,$(filter-out rtl/snowcap_lane_pkg.sv rtl/snowcap_lane_rom_pkg.sv,$(shell $(PYTHON) -c \
-	"import json; print(' '.join(json.load(open('design.json'))['files']))"))) rtl/snowcap_lane.sv tests/lane/snowcap_lane_tb.sv
+
+# The benches of the 1.25 GHz grade run its own file list and gate checks, at its clock and on its reset cases, in
+# build/fast
+ifeq ($(CONFIGURATION),snowcap_mrf_fast)
+DESIGN_LIST = design_fast.json
+BENCH_PERIOD = 0.8
+BENCH_CASES = tests/cases/fast
+GATE_CHECKS = tb/fast/snowcap_gate_checks.sv
+BENCH_DIR = build/fast
+else
+DESIGN_LIST = design.json
+BENCH_PERIOD = 0.889
+BENCH_CASES = tests/cases
+GATE_CHECKS = tb/snowcap_gate_checks.sv
+BENCH_DIR = build
+endif
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_LIST)'))['files']))")
+
+LANE_BENCH = $(BENCH_DIR)/lane/verilator/Vsnowcap_lane_tb
+LANE_UNITS = $(filter-out %_pkg.sv %/snowcap_lane.sv,$(foreach file,$(DESIGN_FILES),$(if $(findstring /snowcap_lane_,$(file)),$(file))))
+LANE_SOURCES = $(filter %/snowcap_lane_rom_pkg.sv,$(DESIGN_FILES)) $(filter %/snowcap_lane_pkg.sv,$(DESIGN_FILES)) \
+	tb/cells/ICGx1_ASAP7_75t_R.sv $(filter %/snowcap_clock_gate.sv,$(DESIGN_FILES)) $(LANE_UNITS) \
+	$(filter %/snowcap_lane.sv,$(DESIGN_FILES)) tests/lane/snowcap_lane_tb.sv
 
 .PHONY: model vectors vectors-check lane-test bench mutants fourstate early test ci
 
@@ -308,6 +333,7 @@ vectors:
 	$(PYTHON) model/gen_lane_vectors.py
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_tag_age.py
+	$(PYTHON) model/gen_fast_cases.py
 
 # Regenerate every generated file and fail if any differs from the committed one or is not committed
 vectors-check: vectors
@@ -316,45 +342,55 @@ vectors-check: vectors
 		if [ -n "$$untracked" ]; then echo "vectors-check: generated files not committed:"; echo "$$untracked"; exit 1; fi
 
 lane-test:
-	mkdir -p build/lane
-	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module snowcap_lane_tb -Mdir build/lane/verilator $(LANE_SOURCES)
+	mkdir -p $(BENCH_DIR)/lane
+	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module snowcap_lane_tb -Mdir $(BENCH_DIR)/lane/verilator $(LANE_SOURCES)
 	$(LANE_BENCH)
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 mutants:
-	$(SIGNOFF) --only coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
+	$(SIGNOFF) --only coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_DIR)/mutants
 
 fourstate:
-	scripts/fourstate_reset
+	scripts/fourstate_reset $(if $(filter design.json,$(DESIGN_LIST)),,--design $(DESIGN_LIST) --period $(BENCH_PERIOD) \
+		--cases $(BENCH_CASES) --out $(BENCH_DIR)/bench/fourstate)
 
 # Every run of the testbench again, with the clock-gate checks bound into the lanes and the window, and the tag age
 # probe bound into the slice loader
-GATE_BENCH = build/gates/verilator/snowcap_mrf_tb
+GATES = $(BENCH_DIR)/gates
+GATE_BENCH = $(GATES)/verilator/snowcap_mrf_tb
 # tag_age runs here only, because the bench's plusargs already hold the twelve runs that sign-off allows
 GATE_RUNS = workload gapless depths early_index edges config skip reset_core reset_cfg reset_both negation jumps tag_age
-GATE_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-	tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
-	tb/snowcap_gate_checks.sv tb/snowcap_tag_age_probe.sv tb/snowcap_mrf_monitor.sv tb/snowcap_mrf_tb.sv
+GATE_SOURCES = $(DESIGN_FILES) tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+	$(GATE_CHECKS) tb/snowcap_tag_age_probe.sv tb/snowcap_mrf_monitor.sv tb/snowcap_mrf_tb.sv
+GATE_ARGS = +period_ns=$(BENCH_PERIOD) $(if $(filter tests/cases,$(BENCH_CASES)),,+cases=$(BENCH_CASES))
 
-.PHONY: gate-bench gate-checks
+.PHONY: gate-bench gate-checks grade-copies grade-copies-faults
 
 gate-bench:
-	mkdir -p build/gates
+	mkdir -p $(GATES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(NUM_CORES) \
-		--top-module snowcap_mrf_tb -Mdir build/gates/verilator -o snowcap_mrf_tb $(GATE_SOURCES) > build/gates/build.log
+		--top-module snowcap_mrf_tb -Mdir $(GATES)/verilator -o snowcap_mrf_tb $(GATE_SOURCES) > $(GATES)/build.log
 
 gate-checks: gate-bench
 	for run in $(GATE_RUNS); do \
-		$(GATE_BENCH) +test=$$run +period_ns=0.889 > build/gates/$$run.log 2>&1; \
-		echo "run $$run: $$(grep -h 'BENCH' build/gates/$$run.log | tail -1)"; \
-		echo "run $$run: $$(grep -h '^tag age:' build/gates/$$run.log)"; \
-		grep -q "^BENCH PASS" build/gates/$$run.log && ! grep -q "BENCH FAIL" build/gates/$$run.log \
-			&& [ $$(grep -c "^gate check:" build/gates/$$run.log) -ge 12 ] \
-			&& grep -q "^tag age: highest" build/gates/$$run.log || exit 1; \
+		$(GATE_BENCH) +test=$$run $(GATE_ARGS) > $(GATES)/$$run.log 2>&1; \
+		echo "run $$run: $$(grep -h 'BENCH' $(GATES)/$$run.log | tail -1)"; \
+		echo "run $$run: $$(grep -h '^tag age:' $(GATES)/$$run.log)"; \
+		grep -q "^BENCH PASS" $(GATES)/$$run.log && ! grep -q "BENCH FAIL" $(GATES)/$$run.log \
+			&& [ $$(grep -c "^gate check:" $(GATES)/$$run.log) -ge 12 ] \
+			&& grep -q "^tag age: highest" $(GATES)/$$run.log || exit 1; \
 	done
-	grep -h "^gate check:" build/gates/workload.log
+	grep -h "^gate check:" $(GATES)/workload.log
+
+# The grade's gate checks and lane package against the locked files, which they may differ from only in the lane's
+# groups and stage constants, and the same check on changed copies, each of which must fail
+grade-copies:
+	scripts/grade_copies
+
+grade-copies-faults:
+	tests/grade/grade_copies_faults --out build/fast/grade_copies_faults
 
 # The tag age assertion on the loader of release 1.1, which clears only the buffer that it chooses. Each run must stop
 # at the assertion, and must show an age above the bound once the assertion is switched off at run time.

@@ -7,11 +7,14 @@ FLOW_DIR = $(PROJECT_ROOT)/flow
 
 # Sources and constraints
 export SYNTH_HDL_FRONTEND = slang
-# Expand the file list once: every parse of the flow's Makefile reads it about thirty times
+# Expand the file list once: every parse of the flow's Makefile reads it about thirty times. The 1.25 GHz grade names
+# its own list and constraints (flow/fast.mk).
+DESIGN_LIST ?= design.json
 ifndef VERILOG_FILES
-export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/design.json))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/$(DESIGN_LIST)))
 endif
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC ?= func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/$(FUNC_SDC)
 
 # Libraries
 # LVT comes first, so flops and clock buffers are LVT. RVT holds the clock gate that the RTL instantiates.
@@ -80,7 +83,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_TREE_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export SCAN_ORDER_TCL = $(FLOW_DIR)/scan_order.tcl
-export PROJECT_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC ?= flow.sdc
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/$(FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_LEVELS = 4
@@ -133,6 +137,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fill.tcl
+
+# Reports
+# The power report adds the SRAM power that the configuration's limits give for IR analysis.
+export POWER_LIMITS ?= snowcap_mrf.limits.toml
 
 # Final report
 # Leave the static IR analysis out of the final report. It runs at 0.63 V (the synthesis corner) on default activity

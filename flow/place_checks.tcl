@@ -31,8 +31,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         return [unchecked_COMMAND {*}$options $matching]
     }]
 }
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-puts "Read constraints/$mode.sdc"
+set sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : "$mode.sdc"}]
+read_sdc $::env(PROJECT_ROOT)/constraints/$sdc
+puts "Read constraints/$sdc"
 
 # Timing checks of the mode
 # Registers behind a clock gate whose test enable is held at 1 get no clock edge in OpenSTA, so in shift only the

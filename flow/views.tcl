@@ -27,7 +27,7 @@ if {[set unannotated [unannotated_drivers]]} {
 # the parent.
 set ::clock_tree_built 1
 set ::timing_views 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Write the Liberty model

@@ -26,7 +26,7 @@ if {[set unannotated [unannotated_drivers]]} {
 
 # Read the block's own constraints of the mode
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/[expr {$mode eq "func" ? $::env(FUNC_SDC) : "$mode.sdc"}]
 
 # Write them as the timer holds them
 set raw [file join $::env(OBJECTS_DIR) views_${mode}_${corner}.sdc]

@@ -18,7 +18,7 @@ foreach name [expr {$estimate ? {CLOCK_ODB} : {CLOCK_ODB CLOCK_SPEF}}] {
 set pins_file [file rootname $::env(CLOCK_REPORT)]_pins.txt
 file delete -force $::env(CLOCK_REPORT) $pins_file
 file mkdir [file dirname $::env(CLOCK_REPORT)]
-set sdc_file $::env(PROJECT_ROOT)/constraints/func.sdc
+set sdc_file $::env(PROJECT_ROOT)/constraints/$::env(FUNC_SDC)
 if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
     set sdc_file $::env(CLOCK_SDC)
 }

@@ -18,7 +18,7 @@ if {$::env(CORNERS) ne "typical"} {
 }
 file delete -force $::env(POWER_REPORT)
 file mkdir [file dirname $::env(POWER_REPORT)]
-set sdc_file $::env(PROJECT_ROOT)/constraints/func.sdc
+set sdc_file $::env(PROJECT_ROOT)/constraints/$::env(FUNC_SDC)
 
 # Read the typical libraries, the routed design, its parasitics and the constraints
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -150,7 +150,7 @@ if {abs($split_total - $clock_total) > 1e-6 * max(abs($clock_total), 1e-3)} {
 }
 
 # Add the specification's SRAM power for IR analysis, which sign-off counts on top of the SRAM models' own
-set limits_file $::env(PROJECT_ROOT)/signoff/snowcap_mrf.limits.toml
+set limits_file $::env(PROJECT_ROOT)/signoff/$::env(POWER_LIMITS)
 set stream [open $limits_file]
 set macro_mw [dict create]
 foreach line [split [read $stream] "\n"] {

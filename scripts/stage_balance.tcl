@@ -5,8 +5,6 @@
 # Run inside the flow's environment: make stage-balance BALANCE_ODB=... [BALANCE_SPEF=...] [BALANCE_REPORT=...]
 
 set database $::env(BALANCE_ODB)
-set period_ps 889.0
-set window_ps [expr {0.2 * $period_ps}]
 set failures 0
 set report_lines {}
 
@@ -56,7 +54,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Propagate the clocks once the tree exists, which the tree builder's buffers (clkbuf_) show
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(FUNC_SDC)
+set period_ps [get_property [get_clocks clk_core] period]
+set window_ps [expr {0.2 * $period_ps}]
 if {$spef ne ""} {
     read_spef $spef
     set source "extracted parasitics [file tail $spef]"
@@ -68,6 +68,7 @@ note "stage_balance: [file tail $database], $source, $clocks, SS, window 0 to $w
 
 # Group lane registers by lane and stage
 set worst [dict create]
+set stage_pins [dict create]
 set registers 0
 set tied 0
 set parameters 0
@@ -122,6 +123,7 @@ foreach cell [all_registers -cells] {
         continue
     }
     set key [list $lane $stage]
+    dict lappend stage_pins $key [get_pins $name/D]
     if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
         dict set worst $key [list $slack $name]
     }
@@ -148,6 +150,34 @@ foreach key [lsort -command {apply {{a b} {
 }
 
 note "stage_balance: $tied registers have a tied data input, $parameters parameter registers are not judged"
+
+# Count the logic in front of each stage, on request
+# A cell in the fan-in cone of two stages counts in both, and a register is counted in the stage that it closes.
+if {[info exists ::env(BALANCE_CELLS)] && $::env(BALANCE_CELLS) eq "1"} {
+    set sequential [dict create]
+    foreach cell [all_registers -cells] {
+        dict set sequential [get_full_name $cell] 1
+    }
+    note [format "%-5s %-6s %9s %9s %9s %7s" lane stage registers "cone cells" "cone SLVT" "SLVT %"]
+    foreach key [lsort -command {apply {{a b} {
+            set order [expr {[lindex $a 0] - [lindex $b 0]}]
+            expr {$order != 0 ? $order : [lindex $a 1] - [lindex $b 1]}}}} [dict keys $stage_pins]] {
+        set pins [dict get $stage_pins $key]
+        set cone 0
+        set slvt 0
+        foreach cell [get_fanin -to $pins -flat -only_cells] {
+            if {[dict exists $sequential [get_full_name $cell]]} {
+                continue
+            }
+            incr cone
+            if {[string match *_SL [get_property $cell ref_name]]} {
+                incr slvt
+            }
+        }
+        note [format "%-5s %-6s %9d %9d %9d %7.1f" {*}$key [llength $pins] $cone $slvt \
+            [expr {$cone ? 100.0 * $slvt / $cone : 0.0}]]
+    }
+}
 if {$failures} {
     note "stage_balance: FAIL, $failures stages outside 0 to $window_ps ps"
     write_report

@@ -9,6 +9,9 @@ foreach name {PATHS_ODB PATHS_SPEF PATHS_REPORT} {
     }
 }
 foreach name {PATHS_ODB PATHS_SPEF} {
+    if {$name eq "PATHS_SPEF" && $::env($name) eq "placement"} {
+        continue
+    }
     if {![file exists $::env($name)]} {
         utl::error FLW 951 "$name names $::env($name), which does not exist."
     }
@@ -21,7 +24,7 @@ if {$check ni {setup hold}} {
 }
 set listed [expr {[info exists ::env(PATHS_LISTED)] ? $::env(PATHS_LISTED) : 10}]
 set summarized [expr {[info exists ::env(PATHS_SUMMARIZED)] ? $::env(PATHS_SUMMARIZED) : 200}]
-set sdc_file $::env(PROJECT_ROOT)/constraints/func.sdc
+set sdc_file $::env(PROJECT_ROOT)/constraints/$::env(FUNC_SDC)
 if {[info exists ::env(PATHS_SDC)] && $::env(PATHS_SDC) ne ""} {
     set sdc_file $::env(PATHS_SDC)
 }
@@ -38,10 +41,17 @@ set corner $::env(CORNERS)
 puts "worst_paths: reading $::env(PATHS_ODB) at corner $corner"
 read_db $::env(PATHS_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-puts "worst_paths: reading $::env(PATHS_SPEF)"
-read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+if {$::env(PATHS_SPEF) eq "placement"} {
+    # Time a placed database on the placer's estimates, with ideal clocks before the tree
+    set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+    estimate_parasitics -placement
+    read_sdc $sdc_file
+} else {
+    puts "worst_paths: reading $::env(PATHS_SPEF)"
+    read_spef $::env(PATHS_SPEF)
+    read_sdc $sdc_file
+}
 
 # Name the unit of a path's start or end pin
 proc unit_of {pin} {

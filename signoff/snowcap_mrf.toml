@@ -1,6 +1,6 @@
 # SNOWCAP-MRF sign-off configuration
 
-include = ["signoff/snowcap_mrf.limits.toml", "signoff/snowcap_mrf.common.toml"]
+include = ["signoff/snowcap_mrf.limits.toml", "signoff/snowcap_mrf.common.toml", "signoff/snowcap_mrf.shared.toml"]
 
 # The layout comes from the flow variant named here: base from make final, base_eco from make eco
 # (signoff run ... -D layout=base_eco).

@@ -1,6 +1,6 @@
 # SNOWCAP-MRF compact derivative sign-off configuration
 
-include = ["signoff/snowcap_mrf_compact.limits.toml", "signoff/snowcap_mrf.common.toml"]
+include = ["signoff/snowcap_mrf_compact.limits.toml", "signoff/snowcap_mrf.common.toml", "signoff/snowcap_mrf.shared.toml"]
 
 # The derivative implements release 2.0's synthesized netlist again: compact from make final, compact_eco from make eco
 # (signoff run ... -D layout=compact_eco).
