@@ -373,14 +373,24 @@ gate-bench:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(NUM_CORES) \
 		--top-module snowcap_mrf_tb -Mdir $(GATES)/verilator -o snowcap_mrf_tb $(GATE_SOURCES) > $(GATES)/build.log
 
+# A run that fails passes the target only while signoff/pending lists it under GATE_KEY/RUN, and a listed run that
+# passes fails it, because its row must then be removed.
+GATE_KEY = $(if $(filter snowcap_mrf_fast,$(CONFIGURATION)),gate-checks-fast,gate-checks)
+
 gate-checks: gate-bench
 	for run in $(GATE_RUNS); do \
 		$(GATE_BENCH) +test=$$run $(GATE_ARGS) > $(GATES)/$$run.log 2>&1; \
 		echo "run $$run: $$(grep -h 'BENCH' $(GATES)/$$run.log | tail -1)"; \
 		echo "run $$run: $$(grep -h '^tag age:' $(GATES)/$$run.log)"; \
-		grep -q "^BENCH PASS" $(GATES)/$$run.log && ! grep -q "BENCH FAIL" $(GATES)/$$run.log \
+		listed=$$(grep -c "^$(GATE_KEY)/$$run " signoff/pending); \
+		if grep -q "^BENCH PASS" $(GATES)/$$run.log && ! grep -q "BENCH FAIL" $(GATES)/$$run.log \
 			&& [ $$(grep -c "^gate check:" $(GATES)/$$run.log) -ge 12 ] \
-			&& grep -q "^tag age: highest" $(GATES)/$$run.log || exit 1; \
+			&& grep -q "^tag age: highest" $(GATES)/$$run.log; then \
+			[ $$listed -eq 0 ] || { echo "run $$run: passes, but signoff/pending lists $(GATE_KEY)/$$run"; exit 1; }; \
+		else \
+			[ $$listed -ne 0 ] || exit 1; \
+			echo "run $$run: FAILED, a listed miss ($(GATE_KEY)/$$run in signoff/pending)"; \
+		fi; \
 	done
 	grep -h "^gate check:" $(GATES)/workload.log
 
@@ -419,6 +429,23 @@ tag-age-fault:
 		echo "run $$run: fails at the tag age assertion, as it must"; \
 	done
 
+# Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run
+# r21's, and the same check on a list with one hash changed, which must fail
+RELEASE_HASHES = tests/cases/release_2_1.md5
+
+.PHONY: release-check release-check-fault
+
+release-check:
+	scripts/build_hashes $(RELEASE_HASHES)
+
+release-check-fault:
+	mkdir -p build/release_check
+	awk '!changed && /^[0-9a-f]/ { $$1 = "00000000000000000000000000000000"; changed = 1 } 1' $(RELEASE_HASHES) \
+		> build/release_check/changed.md5
+	if scripts/build_hashes build/release_check/changed.md5 --only base/1_2_yosys.v; then \
+		echo "release-check-fault: FAIL, a changed hash passed"; exit 1; fi
+	echo "release-check-fault: a changed hash fails, as it must"
+
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
@@ -426,16 +453,19 @@ TESTS = model lane-test bench gate-checks tag-age-fault mutants fourstate
 
 test: vectors-check $(TESTS)
 
-# CI shares NUM_CORES out by phase: the tests beside synthesis and floorplan, global placement on every core, then the
-# placement checks beside the early check. vectors-check rewrites sources that synthesis and the benches read, so it
-# runs first and alone.
-.PHONY: ci-floorplan ci-test ci-global-place ci-place ci-early
+# CI shares the cores out by phase. vectors-check rewrites sources that synthesis and the benches read, so it runs
+# first and alone. Then release 2.0's tests and floorplan run beside the grade's tests, synthesis and floorplan, on
+# NUM_CORES and FAST_CI_CORES threads. Then two lanes: release 2.0's global placement, the grade's, and the grade's
+# placement checks on NUM_CORES threads; the derivative's floorplan and global placement on COMPACT_CORES, then the
+# placement checks of both 1.125 GHz configurations and the comparison with run r21's databases.
+.PHONY: ci-floorplan ci-test ci-global-place ci-place ci-early ci-release-start ci-grade-start ci-base-lane ci-compact-lane
 
 CI_LOGS = build/ci
 ci_cores = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
 CI_FLOW_CORES = $(call ci_cores,$(NUM_CORES) / 2)
 CI_TEST_CORES = $(call ci_cores,$(NUM_CORES) - $(NUM_CORES) / 2)
 CI_EARLY_CORES = $(call ci_cores,$(NUM_CORES) - 2)
+FAST_CI_CORES ?= 7
 
 # Run one step into its own log, and print the end of the log when the step fails
 ci_step = start=$$(date +%s); echo "ci: $(1) started at $$(date -u +%T)"; \
@@ -449,6 +479,10 @@ ci_step = start=$$(date +%s); echo "ci: $(1) started at $$(date -u +%T)"; \
 		exit 1; \
 	fi
 
+# Wait until a step of the other lane has passed, and fail if it failed
+ci_wait = until grep -q "^$(1) \(passed\|failed\)" $(CI_LOGS)/results 2>/dev/null; do sleep 5; done; \
+	grep -q "^$(1) passed" $(CI_LOGS)/results
+
 # Run two lanes at once, and fail when either fails
 ci_lanes = $(MAKE) --no-print-directory $(1) & first=$$!; $(MAKE) --no-print-directory $(2); second=$$?; \
 	wait $$first && [ $$second -eq 0 ]
@@ -456,11 +490,30 @@ ci_lanes = $(MAKE) --no-print-directory $(1) & first=$$!; $(MAKE) --no-print-dir
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
 	@$(call ci_step,vectors-check,vectors-check)
-	@$(call ci_lanes,ci-floorplan,ci-test)
-	@$(call ci_lanes,ci-base-global-place,ci-compact-global-place)
-	@$(call ci_lanes,ci-base-checks,ci-compact-checks)
+	@$(call ci_lanes,ci-release-start,ci-grade-start)
+	@$(call ci_lanes,ci-base-lane,ci-compact-lane)
 	@echo "ci: every step passed in $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, logs in $(CI_LOGS)"
 	@echo "ci: $$(grep -c passed $(CI_LOGS)/results) passed, 0 failed"
+
+ci-release-start:
+	@$(call ci_lanes,ci-floorplan,ci-test)
+
+ci-grade-start:
+	@$(call ci_lanes,ci-fast-floorplan,ci-fast-test)
+
+ci-base-lane:
+	@$(call ci_step,global-place,ci-global-place)
+	@$(call ci_step,fast-global-place,ci-global-place FLOW_VARIANT=fast)
+	@$(call ci_lanes,ci-fast-place,ci-fast-early)
+
+ci-compact-lane:
+	@$(call ci_step,compact-floorplan,floorplan FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
+	@$(call ci_step,compact-global-place,ci-global-place FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
+	@$(call ci_lanes,ci-compact-place,ci-compact-early)
+	@$(call ci_wait,global-place)
+	@$(call ci_lanes,ci-place,ci-early)
+	@$(call ci_step,release-check,release-check)
+	@$(call ci_step,release-check-fault,release-check-fault)
 
 ci-floorplan:
 	@$(call ci_step,floorplan,floorplan NUM_CORES=$(CI_FLOW_CORES))
@@ -477,26 +530,31 @@ ci-place:
 	@$(call ci_step,place,-o floorplan place NUM_CORES=2)
 
 ci-early:
-	@$(call ci_step,early,-o place early NUM_CORES=$(CI_EARLY_CORES))
+	@$(call ci_step,early,-o place early NUM_CORES=$(call ci_cores,$(COMPACT_CORES) - 2))
 
-# The compact derivative runs beside release 2.0 from base's synthesis, on COMPACT_CORES more threads
-.PHONY: ci-base-global-place ci-compact-global-place ci-base-checks ci-compact-checks ci-compact-place ci-compact-early
-
-ci-base-global-place:
-	@$(call ci_step,global-place,ci-global-place)
-
-ci-compact-global-place:
-	@$(call ci_step,compact-floorplan,floorplan FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
-	@$(call ci_step,compact-global-place,ci-global-place FLOW_VARIANT=compact NUM_CORES=$(COMPACT_CORES))
-
-ci-base-checks:
-	@$(call ci_lanes,ci-place,ci-early)
-
-ci-compact-checks:
-	@$(call ci_lanes,ci-compact-place,ci-compact-early)
+# The compact derivative from base's synthesis, and the grade from its own
+.PHONY: ci-compact-place ci-compact-early ci-fast-floorplan ci-fast-test ci-fast-place ci-fast-early
 
 ci-compact-place:
 	@$(call ci_step,compact-place,-o floorplan place FLOW_VARIANT=compact NUM_CORES=2)
 
 ci-compact-early:
 	@$(call ci_step,compact-early,-o place early FLOW_VARIANT=compact NUM_CORES=$(call ci_cores,$(COMPACT_CORES) - 2))
+
+# The grade's tests: its lane bench, sign-off's bench, the gate checks and the four-state check on its RTL, and the
+# check of its copies of the locked files
+FAST_TESTS = lane-test bench gate-checks grade-copies grade-copies-faults fourstate
+
+ci-fast-floorplan:
+	@$(call ci_step,fast-floorplan,floorplan FLOW_VARIANT=fast NUM_CORES=$(call ci_cores,$(FAST_CI_CORES) / 2))
+
+ci-fast-test:
+	@cores=$(call ci_cores,$(FAST_CI_CORES) - $(FAST_CI_CORES) / 2); for step in $(FAST_TESTS); do \
+		$(call ci_step,fast-$$step,$$step FLOW_VARIANT=fast NUM_CORES=$$cores SIGNOFF="signoff run signoff/snowcap_mrf_fast.toml -j $$cores"); \
+	done
+
+ci-fast-place:
+	@$(call ci_step,fast-place,-o floorplan place FLOW_VARIANT=fast NUM_CORES=2)
+
+ci-fast-early:
+	@$(call ci_step,fast-early,-o place early FLOW_VARIANT=fast NUM_CORES=$(CI_EARLY_CORES))

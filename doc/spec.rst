@@ -643,3 +643,120 @@ sixteen taps still take 319 or 320 registers each, the registers are about 7% cl
 registers sees less wire than the 20 fF of the leaf budget, and the SRAM clock buffers stand in the same hold strips.
 The tree builder builds ``clk_cfg`` with release 2.0's settings from the derivative's clock pin, so its arrivals are
 the derivative's own, and the parent balances its tree to the derivative's arrival table in the integration notes.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is release 2.0 closed at 800 ps at SS (0.63 V, 100 C) for reconstruction cores that run at
+1.25 GHz. It computes the same function, bit-exact with the same reference model, at 26 cycles a voxel, and has release
+2.0's outline, pins and scan chains, so that the parent can place either grade in the same footprint. At 26 cycles it
+returns 48.1 million voxels a second, against release 2.0's 43.3 million. Only the potential lane gains cycles.
+
+The grade is chosen at compile time by its file list, ``design_fast.json``. Its own files in ``rtl/fast/`` replace the
+lane package, the lane and the lane's six units under the same module and package names, and every other file is
+shared with release 2.0. The ROM coefficients, formats and rounding stay in the shared packages. The flow settings are
+``flow/fast.mk``, which reads ``flow/config.mk`` and changes the file list, the constraints and the power limits, and
+every flow variant whose name starts with ``fast`` synthesizes the grade. The sign-off configuration is
+``signoff/snowcap_mrf_fast.toml`` with the limits ``signoff/snowcap_mrf_fast.limits.toml``.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's functional constraints are ``constraints/func_fast.sdc`` (and ``flow_fast.sdc`` for the flow). Scan shift
+keeps ``constraints/shift.sdc``, with both clocks at 10 ns. Uncertainty, derates, drivers and loads are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - 1.25 GHz grade
+   * - ``clk_core`` period at SS
+     - 889 ps
+     - 800 ps
+   * - ``sl_*`` input and output delay, 50% of the period
+     - 445 ps
+     - 400 ps
+   * - ``vi_*`` and ``res_*``, 40% of the period
+     - 355 ps
+     - 320 ps
+   * - ``cfg_*``
+     - 4.5 ns
+     - 4.5 ns
+   * - Bound on the crossing paths, one ``clk_core`` period
+     - 889 ps
+     - 800 ps
+   * - Stage balance window, 20% of the period
+     - 178 ps
+     - 160 ps
+   * - Shortest reset of either domain
+     - 48 ``clk_core`` cycles
+     - 50 ``clk_core`` cycles (40.0 ns)
+
+A reset must still last at least 4 ``clk_cfg`` cycles, which is 50 ``clk_core`` cycles at 800 ps. The grade's bench
+cases (``tests/cases/fast``, written by ``model/gen_fast_cases.py`` from the same generator) hold every scripted reset
+for at least 50 cycles and the first reset of each run for 63 cycles (50.4 ns), so that the monitor's ``clk_cfg``
+checks arm.
+
+Lane stages
+~~~~~~~~~~~
+
+Run ``fast_rtl20`` (runs/fast_rtl20.rst) took release 2.0's RTL through the tree stage at 800 ps. Every one of its 20
+lane stages missed, by 30 to 81 ps, after the repair had made a quarter of the lane's cells SLVT, and no endpoint
+outside the lane missed. Each stage held about 700 to 750 ps of logic, where an 800 ps stage holds about 600 to 640 ps
+after clock-to-output, setup, 27 ps of uncertainty, the 5% derate and the flow's 10 ps margin. A cut in one stage does
+not help its neighbours, so each unit is cut into one stage more than in release 2.0 and its logic is spread over its
+stages, which frees a sixth to a third of each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0 stages
+     - Grade stages
+     - Clock-gate group (stages entered)
+   * - ``snowcap_lane_log2``
+     - 1 to 5
+     - 1 to 6
+     - 1 to 6
+   * - ``snowcap_lane_exp2``
+     - 6 to 10
+     - 7 to 12
+     - 7 to 12
+   * - ``snowcap_lane_recip``
+     - 11 to 14
+     - 13 to 17
+     - 13 to 17
+   * - ``snowcap_lane_curvature``
+     - 15 to 18
+     - 18 to 22
+     - 18 to 22
+   * - ``snowcap_lane_weight``
+     - delay 6 to 12, work 13 to 18
+     - delay 7 to 15, work 16 to 22
+     - 7 to 22
+   * - ``snowcap_lane_products``
+     - 19 and 20
+     - 23 to 25
+     - 23 to 25
+
+``LANE_STAGES`` is 25, so the latency is ``L = 13 + I + LANE_STAGES``, 64 cycles at one lane, within the limit of
+``43 + I`` (69). The weight unit's work in release 2.0 was five stages and a hold stage; in the grade it has seven
+stages, and its delay line carries the normalized difference from stage 6 to stage 15. The weight therefore meets its
+multiply at stage 16, and ``LANE_WEIGHT_DELAY`` is 15. The weight table takes each voxel's weights 22 cycles after the
+accept (``10 + 2 - 5 + 15``), so its queue still holds one entry. The grade's gate checks
+(``tb/fast/snowcap_gate_checks.sv``) bind these groups, and ``scripts/grade_copies`` holds that file and the grade's lane
+package to release 2.0's locked files except for the groups, ``LANE_STAGES`` and ``LANE_WEIGHT_DELAY``.
+
+The lane's parameter copies (``param_power``, ``param_quadratic``, ``param_log_tsigma`` and ``param_factor``) are
+release 2.0's: one register each, loaded in one cycle while no voxel is in flight, with no extra register on any
+parameter path.
+
+Power
+~~~~~
+
+Sign-off's power figure is the instance sum at the workload plus the fixed SRAM power that the limits give for IR
+analysis. Release 2.0's 58.17 mW is 39.67 mW of instance sum and 18.50 mW of that fixed power, so its cells spend
+39.67 mW x 26 x 0.889 ns = 0.917 nJ a voxel. The grade's cells may spend at most 5% more, 0.963 nJ a voxel, which is
+46.2 mW at 26 x 0.800 ns. The grade's limits scale the fixed SRAM power with the clock to 4.5 and 2.8 mW, 20.8 mW in
+all, so sign-off's figure is at most 67.0 mW. Both bars are goals of ``signoff/snowcap_mrf_fast.toml``.
