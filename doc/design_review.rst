@@ -349,3 +349,69 @@ The compact derivative was reviewed against the requirements and its plan, with 
        mouth (doc/spec.rst, "Compact derivative").
      - Trials ``compact_c1`` to ``compact_c3``, and release run ``r21``, whose floorplan, placement, tree, routed and
        ECO databases of release 2.0 equal ``r2s``'s.
+
+1.25 GHz grade review
+---------------------
+
+The grade was reviewed against the requirements, its plan, the locked limits, testbench, cases and RTL, and the
+released flow and run records. The throughput (48.1 against 43.3 million voxels a second), the latency bound, the
+160 ps stage window, the weight table's one-entry queue, the crossing bound and the accept-gate paths held up. Rows 33
+to 37 are the faults that it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - A fix outside the lane cannot add a cycle. A third select register makes results arrive a cycle after
+       ``LATENCY`` says, so the bench stops on the first voxel, and the weight table's reads, the window gate checks
+       and the index check's slot are tied to the same stage counts.
+     - high
+     - Only the lane gains cycles. A path outside the lane is fixed by restructuring, by moving logic between the
+       unit's own registers, by duplicating registers, or by sizing and threshold voltage. The first measurement gives
+       each failing endpoint outside the lane its fix, and a unit with none is reported before the RTL.
+     - Run ``fast_rtl20`` (runs/fast_rtl20.rst): no endpoint outside the lane misses at 800 ps, and the closest have a
+       fix without a cycle. Every bench run on the grade's RTL checks the latency of 64 cycles on each result.
+   * - 34
+     - The locked bench holds release 2.0's timing. Every scripted reset lasts 48 ``clk_core`` cycles, 38.4 ns at
+       800 ps, below the 4 ``clk_cfg`` cycles that a reset must last, and the monitor's ``clk_cfg`` checks never arm.
+       The locked gate checks bind the 20-stage groups, so a correct gate of the re-cut lane fails.
+     - high
+     - The grade's shortest reset is 50 ``clk_core`` cycles. Its cases come from the same generator with longer resets,
+       one of them 50 ns or more. Its gate checks are a copy with its own groups, held to the locked file by
+       ``scripts/grade_copies`` but for the groups and the lane package's two stage constants.
+     - ``tests/cases/fast`` in every grade bench run, ``make gate-checks FLOW_VARIANT=fast``, and
+       ``tests/grade/grade_copies_faults`` (18 changed copies, each failing). The resets that the bench fires by
+       ``OP_ARM`` carry no length and stay at 48 cycles, and its ``reset_cfg`` run fails at 800 ps (see
+       :doc:`verification`); both stand open in ``signoff/pending``.
+   * - 35
+     - The grade's release run does not fit beside release 2.0's on one machine. Two ECO routes of 67,000 cells took
+       43.8 GB of 47 GB in ``r21``, and a third layout would pass the memory.
+     - high
+     - The release is two runs on clean clones of one commit: the grade alone on a pinned thread count, and release
+       2.0 with the derivative as in ``r21``, whose layouts, views and figures must equal ``r21``'s. CI compares
+       release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases with
+       ``r21``'s.
+     - ``make release-check`` and ``make release-check-fault`` in CI; the release runs are not made yet.
+   * - 36
+     - The cut plan would read stage delays sized for 889 ps. Synthesis sized each of release 2.0's stages just to meet
+       its clock, so every stage misses at 800 ps and the table cannot tell a stage that needs a cut from one that needs
+       only mapping.
+     - medium
+     - The unchanged RTL is synthesized and placed at 800 ps through the tree stage's repair, and the cut plan is read
+       from that table.
+     - Run ``fast_rtl20``: every stage still missed by 30 to 81 ps, so every unit of the lane is cut once more.
+   * - 37
+     - The power bar scaled a fixed allowance as if it were energy. Sign-off's figure adds 18.50 mW of SRAM power to
+       the instance sum, so release 2.0's cells spent 39.67 mW (0.917 nJ a voxel), and a bar of 67.8 mW would let the
+       grade's cells spend 11.8% more energy.
+     - medium
+     - The bar comes from the instance sum: 0.963 nJ a voxel, 46.2 mW at 800 ps. The grade's limits scale the SRAM
+       power to 20.8 mW, so sign-off's figure is at most 67.0 mW.
+     - The goals ``cell_power_mw`` and ``power_mw`` of ``signoff/snowcap_mrf_fast.toml``; not yet run on a routed
+       layout.

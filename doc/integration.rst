@@ -496,6 +496,50 @@ What the views leave out
 * The resolved constraints hold for their own layout and corner only. Rebuild the views after any change to the layout.
 * The order of the flops in the scan chains is not among the views. The flow writes it (see Scan).
 
+1.25 GHz grade (release 3.0, under way)
+---------------------------------------
+
+Release 3.0 adds a speed grade of the block for cores that run ``clk_core`` at 1.25 GHz (800 ps at SS). It keeps
+release 2.0's function, outline, pins, pin order, layers and scan chains, so the parent can place either grade in one
+footprint, and it returns a voxel every 26 cycles (48.1 million voxels a second). The grade's layout is not yet built
+to sign-off, so it has no views, and the arrival table of both clocks at SS, TT and FF will come from its release
+run. This section gives what the parent can plan on now.
+
+.. list-table:: What differs from release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - 1.25 GHz grade
+   * - ``clk_core`` period at SS
+     - 889 ps
+     - 800 ps
+   * - ``sl_*`` input and output budget
+     - 445 ps
+     - 400 ps
+   * - ``vi_*`` and ``res_*`` budgets
+     - 355 ps
+     - 320 ps
+   * - ``cfg_*`` budgets, ``clk_cfg``
+     - 4.5 ns, 10 ns
+     - the same
+   * - Result latency after the accept, constant
+     - 59 cycles (52.5 ns)
+     - 64 cycles (51.2 ns)
+   * - Shortest reset of either domain, with both clocks running
+     - 48 ``clk_core`` cycles and 4 ``clk_cfg`` cycles
+     - 50 ``clk_core`` cycles (40.0 ns) and 4 ``clk_cfg`` cycles
+   * - SRAM power for IR analysis
+     - 4.0 and 2.5 mW (18.5 mW)
+     - 4.5 and 2.8 mW (20.8 mW)
+   * - Cell energy a voxel at the workload, budget
+     - 0.917 nJ (39.67 mW at 889 ps, run ``r2s``)
+     - at most 0.963 nJ (46.2 mW at 800 ps)
+
+The data-term engine's result schedule must take the grade's latency of 64 cycles in place of 59. The parent's
+scheduler and DMA see the same handshakes, the same 26 cycles a voxel and the same order of results. A reset must
+last at least 50 ``clk_core`` cycles at 800 ps, which is the same 4 ``clk_cfg`` cycles as before.
+
 Compact derivative (release 2.1)
 --------------------------------
 

@@ -83,6 +83,10 @@ foreach cell [all_registers -cells] {
         # Synthesis merges the segment address register into the coefficient ROM's read port and names the
         # register after the ROM's output, so these close stage 1 in place of mantissa_s1[14:9].
         set stage 1
+    } elseif {[regexp {^u_recip\.(c0|c1|c2|c2_triple)\[\d+\]} $local]} {
+        # The 1.25 GHz grade's reciprocal ROM takes segment_s13 into its read port in the same way, so these
+        # registers close stage 13
+        set stage 13
     } elseif {[regexp {^u_weight\.difference_delay\[(\d+)\]} $local -> index]} {
         # The delay line starts from the stage 5 registers and ends as difference_s12
         set stage [expr {6 + $index}]
