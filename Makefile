@@ -175,7 +175,8 @@ worst-paths:
 # Result latency of every index of the workload run, on the final netlist
 latency-report:
 	mkdir -p $(VIEWS)
-	scripts/latency_report --netlist $(LAYOUT_RESULTS)/6_final.v --out build/latency/$(LAYOUT) --report $(VIEWS)/latency.rst
+	scripts/latency_report --netlist $(LAYOUT_RESULTS)/6_final.v --out build/latency/$(LAYOUT) --report $(VIEWS)/latency.rst \
+		$(if $(filter design.json,$(DESIGN_LIST)),,--design $(DESIGN_LIST) --cases $(BENCH_CASES))
 
 # Timing and electrical ECO on the routed database, written as a variant of its own
 ECO_VARIANT = $(FLOW_VARIANT)_eco
