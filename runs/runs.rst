@@ -325,6 +325,26 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (67,138 placed)
      - 161.8 x 106.4 um core, 67.6%
+   * - ``fast_rtl20``
+     - ``153d911``'s RTL (20 lane stages) with the 1.25 GHz grade's constraints and flow settings, at 800 ps
+     - the tree stage with its repair
+     - -79.75 (placement estimates)
+     - -31.19
+     - +13.72
+     - not routed
+     - not routed
+     - 63,508 (73,519 at the tree stage)
+     - 174.7 x 115.0 um core, 60.5%
+   * - ``fast_t1``
+     - ``9e5d823``, the grade's 25-stage lane, at 800 ps
+     - global routing
+     - +10.06 (global routing)
+     - 0
+     - +15.0
+     - none
+     - not routed
+     - 61,864 (64,336 at the tree stage)
+     - 174.7 x 115.0 um core, 57.9%
 
 Records:
 
@@ -357,3 +377,5 @@ Records:
    compact_trials
    compact_c2
    r21
+   fast_rtl20
+   fast_t1

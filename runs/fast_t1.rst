@@ -1,0 +1,132 @@
+Trial fast_t1: the 25-stage lane at 800 ps
+==========================================
+
+Trial ``fast_t1`` is the grade's first layout: the RTL of commit ``9e5d823`` (the lane re-cut into 25 stages,
+doc/spec.rst, "1.25 GHz grade") in release 2.0's outline, floorplan, power grid and tree scripts, with the grade's
+constraints, on 8 threads::
+
+    make floorplan FLOW_VARIANT=fast NUM_CORES=8
+    make place cts FLOW_VARIANT=fast NUM_CORES=8
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/fast.mk FLOW_VARIANT=fast NUM_CORES=8 grt
+
+It took 73 minutes (23:37 to 00:50): synthesis and floorplan 6, placement 8, the tree stage 35, global routing with
+its repair 24. CI's synthesis, floorplan and global placement of the grade on a clean clone of ``0441c3d`` gave the
+same databases, byte for byte.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fast_rtl20`` (20 stages)
+     - ``fast_t1`` (25 stages)
+     - Release 2.0 (``r21``), 889 ps
+   * - Cells at synthesis, flops
+     - 63,508, 5,344
+     - 61,864, 6,711
+     - 63,503, 5,344
+   * - Starting utilization, free-row density at the floorplan
+     - 55.67%
+     - 56.07%, 53.05%
+     - 55.67%, 52.5%
+   * - Setup WNS at SS after global placement, placement estimates
+     - -160.7 ps
+     - -44.6 ps
+     - -20.0 ps
+   * - Cells, SLVT share at the tree stage
+     - 73,519, 25.7%
+     - 64,336, 19.6%
+     - 66,447, 20.7%
+   * - Utilization, free-row density at the tree stage
+     - 60.51%, 58.34%
+     - 57.91%, 54.94%
+     - 57.65%, 54.61%
+   * - Setup WNS and TNS at the tree stage
+     - -79.75 ps, -31.19 ns
+     - +9.73 ps, 0
+     - +8.81 ps, 0
+   * - Hold at the tree stage, hold buffers added there
+     - +13.72 ps, 1,864
+     - +13.84 ps, 1,811
+     - +13.46 ps, 1,741
+   * - Lane stages in the 0 to 160 ps window at the tree stage
+     - 0 of 20
+     - 25 of 25, +7.6 to +101.0 ps
+     -
+   * - Global routing: overflow, usage, wire length
+     - not run
+     - none, 15.72%, 348,043 um
+     - none, 15.7%
+   * - Setup and hold at global routing, after its repair
+     - not run
+     - +10.06 ps, +15.0 ps
+     - +15.0 ps hold
+
+The setup repair at global routing started from -34.09 ps on 479 endpoints, all in the lane, and ended at +10.06 ps
+(``u_exp2.sum_middle_s11``) after 12.7 minutes, with 296 buffers added and 936 cells resized. Its hold repair added
+161 buffers.
+
+Lane stages at the tree stage
+-----------------------------
+
+``scripts/stage_balance.tcl`` with ``BALANCE_CELLS=1`` on ``4_1_cts.odb`` (placement estimates, propagated clocks,
+SS)::
+
+    lane  stage    slack ps  limit ps     result worst register
+    0     1            91.7  0 to 160.0   pass   u_log2.leading_s1[0]
+    0     4             7.6  0 to 160.0   pass   u_log2.base_s4[31]
+    0     7             8.3  0 to 160.0   pass   u_exp2.power_part_s7[0][59]
+    0     14          101.0  0 to 160.0   pass   u_recip.c0_rounded_s14[25]
+    0     16            8.7  0 to 160.0   pass   u_weight.scale_part_s16[3][25]
+    0     23            8.1  0 to 160.0   pass   u_products.curvature_part_s23[3][23]
+    stage_balance: PASS, 3983 registers in 25 stages, 2 with a tied input
+
+Twenty stages end below 35 ps, within 25 ps of the repair's 10 ps margin, so the lane has little slack to give. Stages 1 and 14
+are short: stage 1 holds only the magnitude and the leading-zero count of the difference, after the neighbour
+select's long wire, and stage 14 the reciprocal's table read. Synthesis merged ``u_recip.segment_s13`` into the
+reciprocal's ROM read, as it does for the log2 unit's segment register, so the registers ``u_recip.c0``, ``c1``,
+``c2`` and ``c2_triple`` close stage 13, and the stage-balance report now counts them there. The sign-off
+configuration's ``[[retimed]]`` list for the grade is not written yet, because no routed netlist has been compared
+with the RTL.
+
+Clock tree and hold buffers
+---------------------------
+
+The tree scripts of release 2.0 built the grade's tree unchanged for 6,478 ``clk_core`` sinks (release 2.0: 5,111).
+On placement estimates (``make clock-report-tree``) its mean insertion is 306.4, 238.7 and 200.3 ps at SS, TT and FF,
+with a skew of 30.7, 28.0 and 28.6 ps, against 310.3 ps and 29.4 ps for release 2.0 at SS on the same estimates, which
+routed to 239.0 and 24.4 ps. The worst branch sits 19.9 ps from the ungated mean at SS on these estimates, which the
+timing ECO balances again on the extracted layout.
+
+Hold buffers at global routing (``scripts/hold_buffers.tcl`` with ``HOLD_STAGES="3_place 4_1_cts 5_1_grt"``)::
+
+    class          3_place   4_1_cts   5_1_grt   total  chains
+    SRAM inputs          0       541        43     584     172
+    scan shift           0       452        90     542     470
+    input ports          0       692         0     692     135
+    functional           0       273        28     301     234
+    total                0      1958       161    2119    1011
+
+The 2,119 are within the bar of 2,202, with 83 left for detailed routing and the ECO. Release 2.0's routed layout
+holds 1,937 (``r2s``).
+
+Congestion and layout
+---------------------
+
+``make congestion-map FLOW_VARIANT=fast`` found no overflowing edge. The busiest region is the window and loader logic
+between the slice SRAMs' pin edges, as in release 2.0.
+
+.. image:: fast_t1_congestion.png
+
+.. image:: fast_t1_grt.png
+
+The placement at global routing keeps release 2.0's arrangement: the lane (green) over the middle and east, the window
+and slice logic (orange) between the slice SRAMs, and the configuration unit (purple) towards the south.
+
+Result
+------
+
+The trial met setup with no overflow at global routing, so it went on to detailed routing, the timing ECO and
+sign-off (``make signoff-layout FLOW_VARIANT=fast NUM_CORES=8 SIGNOFF_FLAGS=--record``) without a change of settings.

@@ -36,6 +36,18 @@ of the development run `compact_c2` ([runs/compact_c2.rst](runs/compact_c2.rst))
 ([runs/compact_trials.rst](runs/compact_trials.rst)). As in `r2s`, the clone had no locked copy beside it, so its
 `lock` check had nothing to compare; `signoff lock` in the project's checkout passed with the same locked files.
 
+**Release 3.0, a 1.25 GHz speed grade, is under way and not signed off.** The grade closes the same function at
+800 ps at SS, with 26 cycles a voxel and release 2.0's outline and pins, so that the parent can place either grade in
+one footprint (doc/spec.rst, "1.25 GHz grade"). Release 2.0's RTL at 800 ps missed every one of its 20 lane stages by
+30 to 81 ps after the tree stage's repair, and no endpoint outside the lane (run `fast_rtl20`,
+[runs/fast_rtl20.rst](runs/fast_rtl20.rst)), so the grade's own files in `rtl/fast/` cut each unit of the lane once
+more, 25 stages and a latency of 64 cycles. Its first trial `fast_t1` ([runs/fast_t1.rst](runs/fast_t1.rst)), from
+commit `9e5d823`, met setup at the tree stage (+9.73 ps) and at global routing (+10.06 ps on the router's estimates)
+with no overflow, and every lane stage sat within the 160 ps window. The grade's `reset_cfg` bench run fails in the
+locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
+Release 2.0 and the derivative are unchanged: CI holds release 2.0's synthesized netlist and both configurations'
+floorplan and placed databases to run `r21`'s, byte for byte.
+
 ![Routed layout of the compact derivative](runs/compact_c2_final.png)
 
 The picture shows the compact derivative's routed layout after the ECO, drawn in run `r21` (`compact_eco`) and byte for
@@ -112,6 +124,38 @@ The derivative's SRAM clock of slice SRAM 3 arrives 2.7 ps before the register m
 0 to 15 ps late; it helps hold into that SRAM and costs setup only on its inputs. Its power is 0.005 mW under the bar,
 on typical SRAM views (an estimate).
 
+## Targets of the 1.25 GHz grade
+
+Release 3.0 is under way, so most of the grade's targets have no figure yet. The figures are those of trial
+`fast_t1` at commit `9e5d823` ([runs/fast_t1.rst](runs/fast_t1.rst)), on placement and global-routing estimates,
+and of the grade's benches at that commit; release 2.0's are from run `r21` (`r2s`'s layout). Times are in ps at SS.
+
+| Target | 1.25 GHz grade | Release 2.0 (`r21`) |
+|---|---|---|
+| `clk_core` 800 ps at SS, 27/8 ps uncertainty, 5% derate; `sl_` 400, `vi_` and `res_` 320 ps, `cfg_` 4.5 ns | constraints `constraints/func_fast.sdc`; CI's early check passes its SDC | 889 ps; 445, 355, 4.5 ns |
+| Setup and hold at SS, TT and FF, both modes | +9.73 setup at the tree stage, +10.06 at global routing, hold +15.0 (estimates; not yet routed) | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
+| SLVT at most 25% | 19.6% at the tree stage | 22.8% |
+| Latency constant and at most 69, 26.00 cycles a voxel | 64 cycles on every result of the RTL bench, 26.00 cycles | 59, 26.00 |
+| Every lane stage within 160 ps of zero slack | 25 of 25 at the tree stage, +7.6 to +101.0 | 20 of 20 within 178 ps |
+| `clk_core` mean insertion at most 260 at SS, skew at most 40, 30, 25 at SS, TT, FF, branches within 10 | 306.4 mean, skew 30.7 / 28.0 / 28.6, worst branch +19.9 at the tree stage (estimates; release 2.0's read 310.3 there) | 239.0, 24.4 / 19.3 / 17.4, +7.6 |
+| Hold buffers added by the flow at most 2,202 | 2,119 at global routing (SRAM 584, scan 542, ports 692, functional 301) | 1,937 |
+| Cell power at most 46.2 mW (0.963 nJ a voxel), sign-off's figure at most 67.0 mW | not yet measured | 39.67 mW (0.917 nJ), 58.17 mW |
+| Release 2.0's die and pins, abstract equal to release 1.2's listing | die 179.010 x 119.340 um, 56.07% starting utilization; abstract not yet built | equal |
+| At most 100,000 cells | 61,864 at synthesis, 64,336 at the tree stage | 63,503, 67,041 placed |
+| No overflow before detailed routing; routing and DRC clean | no overflow at global routing (15.72% usage); not yet routed | clean |
+| Bench, coverage, mutants, gate checks, tag age, four-state, scan flush on the grade | lane bench, 11 of 12 bench runs, 12 of 13 gate-check runs (`tag_age` 1,023) and the four-state check pass; `reset_cfg` fails in the locked bench; sign-off's coverage and mutants cannot run (below); scan flush not yet run | all pass |
+| SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet run | `SIGNOFF PASS snowcap_mrf` |
+
+The grade's `test=reset_cfg` stops at `vi_ready low 34 cycles after entry 15` in the locked testbench. The bench allows
+a late `vi_ready` only while its own register write is outstanding, while after a `clk_cfg` reset the core correctly
+finishes a `Q` write that waits for the pipeline to drain; release 2.0's RTL fails the run the same way at 800 ps, and
+at 889 ps with 21 of 40 seeds other than the default. The bench's resets fired in mid-transfer also keep 48 cycles,
+below the grade's shortest reset of 50. Because sign-off's coverage and mutant checks need every run to pass, they do
+not run on the grade; the same checks on a scratch copy of the grade's file list without `reset_cfg` (outside the
+repository) gave 100% of lines, 98.4% of branches, and 27 of 30 and 19 of 20 mutants, with survivors 8 (one bit of
+the reciprocal's 3 c2 table), 16 (the exp2 gate held open by its reset), 25 and 97. These items stand in
+`signoff/pending` and doc/verification.rst.
+
 ## Clock tree of release 2.0
 
 The tree builder builds only `clk_cfg`. The tree of `clk_core` is built by `flow/clock_tree.tcl` from the placed
@@ -174,7 +218,7 @@ doc/integration.rst, "Release 2.0".
 | `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks with the tag age probe, the tag age fault run, coverage and mutants, and the four-state reset check |
 | `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement of release 2.0 beside the compact derivative's floorplan and global placement, and the placement checks beside `signoff run --early` on each placed database, each step logged in `build/ci` (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks. `FLOW_VARIANT=compact` (or any variant named `compact*`) builds the compact derivative from `flow/compact.mk` and base's synthesized database, and `scripts/check_floorplan --config` reads each configuration's targets |
-| `make stage-balance` | Worst setup slack of every lane stage on the placed database |
+| `make stage-balance` | Worst setup slack of every lane stage on the placed database (`BALANCE_CELLS=1` adds each stage's fan-in cone cells and SLVT share) |
 | `make final` | Clock trees, routing, fill and GDS, with the utilization, SLVT and floorplan checks on the result |
 | `make clock-report-tree` | The clock report of the tree stage (`4_1_cts.odb`) at SS, TT and FF on placement estimates (`build/reports/FLOW_VARIANT/clock_tree_*.txt`) |
 | `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`, the derivative's in `build/signoff/compact/extract`) |
@@ -189,8 +233,15 @@ doc/integration.rst, "Release 2.0".
 | `make gate-checks` | Every bench run again, and `test=tag_age`, with the clock-gate checks bound into the lanes and the window and the tag age probe into the loader |
 | `make tag-age-fault` | `test=jumps` on release 1.1's loader, which must stop at the tag age assertion |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
+| `FLOW_VARIANT=fast` | Any target above for the 1.25 GHz grade (`flow/fast.mk`, `design_fast.json`, `signoff/snowcap_mrf_fast.toml`): its own synthesis, constraints and power limits, and its benches at 800 ps on `tests/cases/fast` in `build/fast` |
+| `make grade-copies`, `make grade-copies-faults` | The grade's gate checks and lane package against the locked files, which they may differ from only in the lane's groups, `LANE_STAGES` and `LANE_WEIGHT_DELAY`, and the same check on 18 changed copies, each of which must fail |
+| `make release-check`, `make release-check-fault` | Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run `r21`'s hashes (`tests/cases/release_2_1.md5`), and the same check on a changed hash, which must fail |
 
-The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative. On a clean clone of `1852a48` with an empty `HOME` it passed its 16 steps in 894 s (14.9 minutes).
+The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative, with the grade's
+tests, synthesis and floorplan on 7 more threads beside release 2.0's, and its global placement and checks after release
+2.0's global placement. On a clean clone of `0441c3d` with an empty `HOME` it passed its 28 steps in 1,585 s (26.4
+minutes), while trial `fast_t1` ran its tree stage on 8 more threads of the 15; an unloaded run has not been timed.
+The grade's coverage and mutants are left out of CI (they cannot run, see above), as are its routing and sign-off.
 
 Tools: OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout's Python module (`PYTHON_EXE`), Python 3.11, and the installed `signoff` command, which is the
@@ -204,4 +255,4 @@ project's sign-off. Builds go to `build/`.
 - [doc/verification.rst](doc/verification.rst): bench runs and their results
 - [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what the parent provides
-- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst), and release 2.1's run [`r21`](runs/r21.rst)
+- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst), release 2.1's run [`r21`](runs/r21.rst), and the 1.25 GHz grade's measurement [`fast_rtl20`](runs/fast_rtl20.rst) and trial [`fast_t1`](runs/fast_t1.rst)
