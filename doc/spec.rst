@@ -752,6 +752,16 @@ The lane's parameter copies (``param_power``, ``param_quadratic``, ``param_log_t
 release 2.0's: one register each, loaded in one cycle while no voxel is in flight, with no extra register on any
 parameter path.
 
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The grade's netlist has 1,367 more flops than release 2.0's and 1,639 fewer cells at synthesis (61,864), because the
+re-cut units reduce their products in carry-save form. Its starting utilization in release 2.0's outline is 56.07%,
+counted as ``flow/outline.tcl`` counts it, within a point of release 2.0's 56%, and its cells cover 53.05% of the free
+rows at the floorplan (``scripts/utilization``), against release 2.0's 52.5%. That is below the kit's default target
+density of 0.60, at which release 2.0 places, so the grade keeps the default and ``flow/fast.mk`` sets no density of
+its own. At the tree stage of trial ``fast_t1`` the free-row density was 54.94%, against release 2.0's 54.61%.
+
 Power
 ~~~~~
 

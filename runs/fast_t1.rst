@@ -83,8 +83,8 @@ SS)::
     0     23            8.1  0 to 160.0   pass   u_products.curvature_part_s23[3][23]
     stage_balance: PASS, 3983 registers in 25 stages, 2 with a tied input
 
-Twenty stages end below 35 ps, within 25 ps of the repair's 10 ps margin, so the lane has little slack to give. Stages 1 and 14
-are short: stage 1 holds only the magnitude and the leading-zero count of the difference, after the neighbour
+Twenty stages end below 35 ps, within 25 ps of the repair's 10 ps margin, so the lane has little slack to give. Stages
+1 and 14 are short: stage 1 holds only the magnitude and the leading-zero count of the difference, after the neighbour
 select's long wire, and stage 14 the reciprocal's table read. Synthesis merged ``u_recip.segment_s13`` into the
 reciprocal's ROM read, as it does for the log2 unit's segment register, so the registers ``u_recip.c0``, ``c1``,
 ``c2`` and ``c2_triple`` close stage 13, and the stage-balance report now counts them there. The sign-off
