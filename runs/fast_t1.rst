@@ -130,3 +130,38 @@ Result
 
 The trial met setup with no overflow at global routing, so it went on to detailed routing, the timing ECO and
 sign-off (``make signoff-layout FLOW_VARIANT=fast NUM_CORES=8 SIGNOFF_FLAGS=--record``) without a change of settings.
+
+Detailed routing
+----------------
+
+``make signoff-layout FLOW_VARIANT=fast NUM_CORES=8 SIGNOFF_FLAGS=--record`` at commit ``47693ef`` (the RTL and
+settings of ``9e5d823``) routed the layout in 60 minutes, with 12,050, 1,550, 958, 74 and then 0 violations (release
+2.0 in ``r21``: 43 minutes, 11,460 to 0 in seven iterations), at a peak of 20.7 GB. The routed core is 58.17% used,
+55.28% of the free rows, with 20.5% SLVT in 64,839 cells.
+
+On sign-off's extraction of the routed layout, before the timing ECO, the project's reports read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fast_t1`` routed, 800 ps
+     - Release 2.0 (``r21``, after its ECO), 889 ps
+   * - Worst setup at SS (``make worst-paths``)
+     - +22.61 ps (``u_exp2.unit_s12`` to ``u_recip.c0``)
+     - +13.36 ps
+   * - Worst hold at FF
+     - +11.20 ps
+     - +8.26 ps
+   * - Lane stages within 0 to 160 ps (``stage_balance.tcl`` on SS)
+     - 25 of 25, +22.6 to +115.6 ps
+     - 20 of 20 within 178 ps
+   * - ``clk_core`` mean insertion and skew at SS, TT, FF (``make clock-report``)
+     - 238.9 / 178.5 / 144.9 ps, skew 33.4 / 25.6 / 21.7 ps
+     - 239.0 ps, skew 24.4 / 19.3 / 17.4 ps
+   * - Worst branch from the ungated mean at SS
+     - +17.5 ps, which the timing ECO sizes again
+     - +7.6 ps
+
+Every one of these meets the grade's bars before the ECO but the branch balance, which the ECO's branch step
+(``flow/branch_eco.tcl``) is there to finish.
