@@ -165,3 +165,28 @@ On sign-off's extraction of the routed layout, before the timing ECO, the projec
 
 Every one of these meets the grade's bars before the ECO but the branch balance, which the ECO's branch step
 (``flow/branch_eco.tcl``) is there to finish.
+
+Timing ECO
+----------
+
+The ECO (``flow/eco.tcl``, ``ECO_ROUTE=touched``) read sign-off's extraction at SS and FF::
+
+    ECO: violations setup 0 hold 0 slew 0 clock_slew 0 scan_out 0 branch 51
+    ECO: 200 clock cells resized for clock branch balance
+    ECO: 3 buffers split the nets over the slew target
+    ECO: route round 0 leaves 0 router markers
+
+It sized 200 clock cells, which put every gated branch within -6.2 to +7.8 ps of the ungated mean of 241.5 ps at SS,
+split one weight-table net over its slew target with 3 buffers, added no hold buffer, and routed the 280 changed nets
+and 2,409 more whose M1 or M2 guides overlap the changed cells, with 6,660, 394, 136, 4, 2 and then 0 violations and 0
+markers in the router's report. The layout therefore keeps the 2,119 hold buffers counted at global routing, within
+the bar of 2,202.
+
+Not finished
+------------
+
+The run went on to the GDS of the ECO, the scan flush, sign-off with ``--record`` and the views, which had not ended
+when this record was written, so none of their figures stands here: sign-off's slack, clock, power, IR drop, DRC and
+LVS figures, the scan flush, the latency report on the netlist, the views and the grade's arrival table. The sign-off
+configuration's ``[[retimed]]`` list for the grade's lane is not written yet, so sign-off's ``rtl`` check is expected
+to name the lane registers that synthesis merged or renamed.

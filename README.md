@@ -43,7 +43,9 @@ one footprint (doc/spec.rst, "1.25 GHz grade"). Release 2.0's RTL at 800 ps miss
 [runs/fast_rtl20.rst](runs/fast_rtl20.rst)), so the grade's own files in `rtl/fast/` cut each unit of the lane once
 more, 25 stages and a latency of 64 cycles. Its first trial `fast_t1` ([runs/fast_t1.rst](runs/fast_t1.rst)), from
 commit `9e5d823`, met setup at the tree stage (+9.73 ps) and at global routing (+10.06 ps on the router's estimates)
-with no overflow, and every lane stage sat within the 160 ps window. The grade's `reset_cfg` bench run fails in the
+with no overflow, routed to 0 violations, and read +22.61 ps of setup at SS and +11.20 ps of hold at FF on sign-off's
+extraction, with every lane stage within the 160 ps window; its timing ECO balanced the clock branches and ended at 0
+router markers. Its sign-off and views had not ended when this was written. The grade's `reset_cfg` bench run fails in the
 locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
 Release 2.0 and the derivative are unchanged: CI holds release 2.0's synthesized netlist and both configurations'
 floorplan and placed databases to run `r21`'s, byte for byte.
@@ -126,23 +128,24 @@ on typical SRAM views (an estimate).
 
 ## Targets of the 1.25 GHz grade
 
-Release 3.0 is under way, so most of the grade's targets have no figure yet. The figures are those of trial
-`fast_t1` at commit `9e5d823` ([runs/fast_t1.rst](runs/fast_t1.rst)), on placement and global-routing estimates,
-and of the grade's benches at that commit; release 2.0's are from run `r21` (`r2s`'s layout). Times are in ps at SS.
+Release 3.0 is under way, so several of the grade's targets have no figure yet. The figures are those of trial
+`fast_t1` at commit `9e5d823` ([runs/fast_t1.rst](runs/fast_t1.rst)): its routed layout on sign-off's extraction
+before the timing ECO, read by the project's reports, and the grade's benches at that commit. Release 2.0's are from
+run `r21` (`r2s`'s layout). Times are in ps.
 
 | Target | 1.25 GHz grade | Release 2.0 (`r21`) |
 |---|---|---|
 | `clk_core` 800 ps at SS, 27/8 ps uncertainty, 5% derate; `sl_` 400, `vi_` and `res_` 320 ps, `cfg_` 4.5 ns | constraints `constraints/func_fast.sdc`; CI's early check passes its SDC | 889 ps; 445, 355, 4.5 ns |
-| Setup and hold at SS, TT and FF, both modes | +9.73 setup at the tree stage, +10.06 at global routing, hold +15.0 (estimates; not yet routed) | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
-| SLVT at most 25% | 19.6% at the tree stage | 22.8% |
+| Setup and hold at SS, TT and FF, both modes | routed, before the ECO: setup +22.61 at SS, hold +11.20 at FF (functional mode; sign-off not yet run) | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
+| SLVT at most 25% | 20.5% routed | 22.8% |
 | Latency constant and at most 69, 26.00 cycles a voxel | 64 cycles on every result of the RTL bench, 26.00 cycles | 59, 26.00 |
-| Every lane stage within 160 ps of zero slack | 25 of 25 at the tree stage, +7.6 to +101.0 | 20 of 20 within 178 ps |
-| `clk_core` mean insertion at most 260 at SS, skew at most 40, 30, 25 at SS, TT, FF, branches within 10 | 306.4 mean, skew 30.7 / 28.0 / 28.6, worst branch +19.9 at the tree stage (estimates; release 2.0's read 310.3 there) | 239.0, 24.4 / 19.3 / 17.4, +7.6 |
-| Hold buffers added by the flow at most 2,202 | 2,119 at global routing (SRAM 584, scan 542, ports 692, functional 301) | 1,937 |
+| Every lane stage within 160 ps of zero slack | 25 of 25 routed, +22.6 to +115.6 (+7.6 to +101.0 at the tree stage) | 20 of 20 within 178 ps |
+| `clk_core` mean insertion at most 260 at SS, skew at most 40, 30, 25 at SS, TT, FF, branches within 10 | routed, before the ECO: 238.9 mean, skew 33.4 / 25.6 / 21.7; the ECO put every branch within -6.2 to +7.8 at SS | 239.0, 24.4 / 19.3 / 17.4, +7.6 |
+| Hold buffers added by the flow at most 2,202 | 2,119 (SRAM 584, scan 542, ports 692, functional 301), all added by global routing; detailed routing and the ECO added none | 1,937 |
 | Cell power at most 46.2 mW (0.963 nJ a voxel), sign-off's figure at most 67.0 mW | not yet measured | 39.67 mW (0.917 nJ), 58.17 mW |
 | Release 2.0's die and pins, abstract equal to release 1.2's listing | die 179.010 x 119.340 um, 56.07% starting utilization; abstract not yet built | equal |
-| At most 100,000 cells | 61,864 at synthesis, 64,336 at the tree stage | 63,503, 67,041 placed |
-| No overflow before detailed routing; routing and DRC clean | no overflow at global routing (15.72% usage); not yet routed | clean |
+| At most 100,000 cells | 61,864 at synthesis, 64,839 routed | 63,503, 67,041 placed |
+| No overflow before detailed routing; routing and DRC clean | no overflow at global routing (15.72% usage); detailed routing to 0 violations in 60 minutes; the ECO's router report at 0 markers; sign-off's routing and DRC checks not yet finished | clean |
 | Bench, coverage, mutants, gate checks, tag age, four-state, scan flush on the grade | lane bench, 11 of 12 bench runs, 12 of 13 gate-check runs (`tag_age` 1,023) and the four-state check pass; `reset_cfg` fails in the locked bench; sign-off's coverage and mutants cannot run (below); scan flush not yet run | all pass |
 | SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet run | `SIGNOFF PASS snowcap_mrf` |
 
