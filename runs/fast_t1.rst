@@ -182,11 +182,31 @@ and 2,409 more whose M1 or M2 guides overlap the changed cells, with 6,660, 394,
 markers in the router's report. The layout therefore keeps the 2,119 hold buffers counted at global routing, within
 the bar of 2,202.
 
+Sign-off, partly run
+--------------------
+
+The scan flush passed (``SCAN FLUSH PASS``, all nine chains). Sign-off of ``fast_eco`` with ``--record`` had printed
+these verdicts when this record was written, with gatesim, the goals, ``record`` and the views still running::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, crossings, macros, lvs, electrical, parasitics
+    PASS  slack        36 of 36 items passed
+    PASS  corners, power, exceptions, constrained, sdc
+    PASS  clocks       16 of 16 items passed
+    OPEN  bench        15 of 16 items passed   (test=reset_cfg, in signoff/pending)
+    OPEN  coverage     1 of 2 items passed     (the same bench fault)
+    OPEN  mutants      0 of 1 items passed     (the same bench fault)
+    PASS  ir           2 of 2 items passed     (1.50% drop on VDD, an estimate on typical SRAM views)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+
+So the routed grade meets setup and hold in both modes at SS, TT and FF, the clock, port-budget, electrical, IR,
+routing, DRC and LVS checks, and its final netlist matches the RTL with no ``[[retimed]]`` entry of its own. Its
+slack figures, power, gatesim, goals and views are not read here, because the run had not written its report.
+
 Not finished
 ------------
 
-The run went on to the GDS of the ECO, the scan flush, sign-off with ``--record`` and the views, which had not ended
-when this record was written, so none of their figures stands here: sign-off's slack, clock, power, IR drop, DRC and
-LVS figures, the scan flush, the latency report on the netlist, the views and the grade's arrival table. The sign-off
-configuration's ``[[retimed]]`` list for the grade's lane is not written yet, so sign-off's ``rtl`` check is expected
-to name the lane registers that synthesis merged or renamed.
+The gatesim check, the goals (among them the power bars of 46.2 and 67.0 mW and the clock tree's), the ``record``
+check, the views, the latency report on the netlist and the grade's arrival table had not ended when this record was
+written, and their figures do not stand here.

@@ -45,7 +45,8 @@ more, 25 stages and a latency of 64 cycles. Its first trial `fast_t1` ([runs/fas
 commit `9e5d823`, met setup at the tree stage (+9.73 ps) and at global routing (+10.06 ps on the router's estimates)
 with no overflow, routed to 0 violations, and read +22.61 ps of setup at SS and +11.20 ps of hold at FF on sign-off's
 extraction, with every lane stage within the 160 ps window; its timing ECO balanced the clock branches and ended at 0
-router markers. Its sign-off and views had not ended when this was written. The grade's `reset_cfg` bench run fails in the
+router markers. Sign-off of that layout had passed slack (36 of 36), clocks, electrical, IR (1.50%, an estimate),
+routing, DRC, LVS and the RTL check when this was written, with gatesim, the goals and the views still running. The grade's `reset_cfg` bench run fails in the
 locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
 Release 2.0 and the derivative are unchanged: CI holds release 2.0's synthesized netlist and both configurations'
 floorplan and placed databases to run `r21`'s, byte for byte.
@@ -136,7 +137,7 @@ run `r21` (`r2s`'s layout). Times are in ps.
 | Target | 1.25 GHz grade | Release 2.0 (`r21`) |
 |---|---|---|
 | `clk_core` 800 ps at SS, 27/8 ps uncertainty, 5% derate; `sl_` 400, `vi_` and `res_` 320 ps, `cfg_` 4.5 ns | constraints `constraints/func_fast.sdc`; CI's early check passes its SDC | 889 ps; 445, 355, 4.5 ns |
-| Setup and hold at SS, TT and FF, both modes | routed, before the ECO: setup +22.61 at SS, hold +11.20 at FF (functional mode; sign-off not yet run) | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
+| Setup and hold at SS, TT and FF, both modes | sign-off's slack check passed 36 of 36 on the ECO layout; before the ECO +22.61 setup at SS, +11.20 hold at FF | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
 | SLVT at most 25% | 20.5% routed | 22.8% |
 | Latency constant and at most 69, 26.00 cycles a voxel | 64 cycles on every result of the RTL bench, 26.00 cycles | 59, 26.00 |
 | Every lane stage within 160 ps of zero slack | 25 of 25 routed, +22.6 to +115.6 (+7.6 to +101.0 at the tree stage) | 20 of 20 within 178 ps |
@@ -147,7 +148,8 @@ run `r21` (`r2s`'s layout). Times are in ps.
 | At most 100,000 cells | 61,864 at synthesis, 64,839 routed | 63,503, 67,041 placed |
 | No overflow before detailed routing; routing and DRC clean | no overflow at global routing (15.72% usage); detailed routing to 0 violations in 60 minutes; the ECO's router report at 0 markers; sign-off's routing and DRC checks not yet finished | clean |
 | Bench, coverage, mutants, gate checks, tag age, four-state, scan flush on the grade | lane bench, 11 of 12 bench runs, 12 of 13 gate-check runs (`tag_age` 1,023) and the four-state check pass; `reset_cfg` fails in the locked bench; sign-off's coverage and mutants cannot run (below); scan flush not yet run | all pass |
-| SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet run | `SIGNOFF PASS snowcap_mrf` |
+| Static IR drop at most 3% | 1.50% (estimate: typical SRAM views) | 1.406% (estimate) |
+| SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet: bench, coverage and mutants stand open with the locked bench's fault; the first sign-off run (with `--record`) had not ended | `SIGNOFF PASS snowcap_mrf` |
 
 The grade's `test=reset_cfg` stops at `vi_ready low 34 cycles after entry 15` in the locked testbench. The bench allows
 a late `vi_ready` only while its own register write is outstanding, while after a `clk_cfg` reset the core correctly
