@@ -182,31 +182,43 @@ and 2,409 more whose M1 or M2 guides overlap the changed cells, with 6,660, 394,
 markers in the router's report. The layout therefore keeps the 2,119 hold buffers counted at global routing, within
 the bar of 2,202.
 
-Sign-off, partly run
---------------------
+Sign-off
+--------
 
-The scan flush passed (``SCAN FLUSH PASS``, all nine chains). Sign-off of ``fast_eco`` with ``--record`` had printed
-these verdicts when this record was written, with gatesim, the goals, ``record`` and the views still running::
+The scan flush passed (``SCAN FLUSH PASS``, all nine chains). Sign-off of ``fast_eco`` with ``--record`` ended::
 
-    PASS  lock, placement, size, structure, design, grid, equiv, crossings, macros, lvs, electrical, parasitics
-    PASS  slack        36 of 36 items passed
-    PASS  corners, power, exceptions, constrained, sdc
-    PASS  clocks       16 of 16 items passed
     OPEN  bench        15 of 16 items passed   (test=reset_cfg, in signoff/pending)
     OPEN  coverage     1 of 2 items passed     (the same bench fault)
     OPEN  mutants      0 of 1 items passed     (the same bench fault)
-    PASS  ir           2 of 2 items passed     (1.50% drop on VDD, an estimate on typical SRAM views)
-    PASS  routing      6 of 6 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  rtl          7 of 7 items passed
+    OPEN  gatesim      22 of 24 items passed   (reset_cfg on both netlists)
+    PASS  goals        11 of 11 items passed
+    SIGNOFF OPEN snowcap_mrf_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
 
-So the routed grade meets setup and hold in both modes at SS, TT and FF, the clock, port-budget, electrical, IR,
-routing, DRC and LVS checks, and its final netlist matches the RTL with no ``[[retimed]]`` entry of its own. Its
-slack figures, power, gatesim, goals and views are not read here, because the run had not written its report.
+.. list-table::
+   :header-rows: 1
 
-Not finished
-------------
+   * - Sign-off figure
+     - ``fast_t1`` (``fast_eco``), 800 ps
+     - Release 2.0 (``r21``), 889 ps
+   * - Setup at SS, TT, FF
+     - +10.94, +158.4, +213.2 ps
+     - +13.36, +235.4, +280.7 ps
+   * - Hold at SS, TT, FF
+     - +28.1, +16.3, +8.03 ps
+     - +26.8, +17.8, +8.26 ps
+   * - ``clk_core`` arrival at SS, skew, clock pin slew
+     - 220.7 ps, 22.4 ps, 37.4 ps
+     - 219.6 ps, 23.0 ps
+   * - Power, clock group
+     - 66.56 mW (45.76 mW of cells, 0.952 nJ a voxel), 4.23 mW
+     - 58.17 mW (39.67 mW, 0.917 nJ), 2.87 mW
+   * - Static IR drop
+     - 1.966%
+     - 1.406%
+   * - Cells at synthesis, placed
+     - 61,859, 64,843
+     - 63,503, 67,041
 
-The gatesim check, the goals (among them the power bars of 46.2 and 67.0 mW and the clock tree's), the ``record``
-check, the views, the latency report on the netlist and the grade's arrival table had not ended when this record was
-written, and their figures do not stand here.
+Power and IR drop rest on typical SRAM views and are estimates. The cells spend 45.76 mW against the bar of 46.2, 0.44
+mW of room. ``runs/signoff.csv`` holds this run's figures (``--record``). The views, the latency report on the netlist
+and the grade's arrival table were not built in this session.

@@ -37,3 +37,24 @@ snowcap_mrf_compact,setup_slack_ns,0.015478
 snowcap_mrf_compact,synth_cells,63503
 snowcap_mrf_compact,timed_endpoints,22590
 snowcap_mrf_compact,wire_length_um,254726
+snowcap_mrf_fast,bench_lanes,1
+snowcap_mrf_fast,bench_latency_cycles,64
+snowcap_mrf_fast,bench_voxel_interval,26
+snowcap_mrf_fast,cell_area_um2,8437.5
+snowcap_mrf_fast,cell_power_mw,45.7607
+snowcap_mrf_fast,core_area_um2,20092.8
+snowcap_mrf_fast,die_area_um2,21363.1
+snowcap_mrf_fast,die_aspect,1.5
+snowcap_mrf_fast,excepted_endpoints,416
+snowcap_mrf_fast,exceptions,10
+snowcap_mrf_fast,hold_slack_ns,0.008033
+snowcap_mrf_fast,issue_interval_excess,0
+snowcap_mrf_fast,latency_excess,38
+snowcap_mrf_fast,latency_spread,0
+snowcap_mrf_fast,max_delays_ns,10.8
+snowcap_mrf_fast,period_ns,0.8
+snowcap_mrf_fast,power_mw,66.5607
+snowcap_mrf_fast,setup_slack_ns,0.010939
+snowcap_mrf_fast,synth_cells,61859
+snowcap_mrf_fast,timed_endpoints,28078
+snowcap_mrf_fast,wire_length_um,255668

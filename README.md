@@ -45,8 +45,9 @@ more, 25 stages and a latency of 64 cycles. Its first trial `fast_t1` ([runs/fas
 commit `9e5d823`, met setup at the tree stage (+9.73 ps) and at global routing (+10.06 ps on the router's estimates)
 with no overflow, routed to 0 violations, and read +22.61 ps of setup at SS and +11.20 ps of hold at FF on sign-off's
 extraction, with every lane stage within the 160 ps window; its timing ECO balanced the clock branches and ended at 0
-router markers. Sign-off of that layout had passed slack (36 of 36), clocks, electrical, IR (1.50%, an estimate),
-routing, DRC, LVS and the RTL check when this was written, with gatesim, the goals and the views still running. The grade's `reset_cfg` bench run fails in the
+router markers. Sign-off of that layout with `--record` gave `SIGNOFF OPEN snowcap_mrf_fast: 24 passed; open: bench,
+coverage, mutants, gatesim`, all four on the locked bench's `reset_cfg` fault, with setup +10.94 ps at SS, hold
++8.03 ps at FF, 66.56 mW and every goal met; the views were not built. The grade's `reset_cfg` bench run fails in the
 locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
 Release 2.0 and the derivative are unchanged: CI holds release 2.0's synthesized netlist and both configurations'
 floorplan and placed databases to run `r21`'s, byte for byte.
@@ -137,19 +138,19 @@ run `r21` (`r2s`'s layout). Times are in ps.
 | Target | 1.25 GHz grade | Release 2.0 (`r21`) |
 |---|---|---|
 | `clk_core` 800 ps at SS, 27/8 ps uncertainty, 5% derate; `sl_` 400, `vi_` and `res_` 320 ps, `cfg_` 4.5 ns | constraints `constraints/func_fast.sdc`; CI's early check passes its SDC | 889 ps; 445, 355, 4.5 ns |
-| Setup and hold at SS, TT and FF, both modes | sign-off's slack check passed 36 of 36 on the ECO layout; before the ECO +22.61 setup at SS, +11.20 hold at FF | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
+| Setup and hold at SS, TT and FF, both modes | sign-off: setup +10.94 / +158.4 / +213.2, hold +28.1 / +16.3 / +8.03 (slack 36 of 36) | +13.36 / +235.4 / +280.7, hold +26.8 / +17.8 / +8.26 |
 | SLVT at most 25% | 20.5% routed | 22.8% |
 | Latency constant and at most 69, 26.00 cycles a voxel | 64 cycles on every result of the RTL bench, 26.00 cycles | 59, 26.00 |
 | Every lane stage within 160 ps of zero slack | 25 of 25 routed, +22.6 to +115.6 (+7.6 to +101.0 at the tree stage) | 20 of 20 within 178 ps |
 | `clk_core` mean insertion at most 260 at SS, skew at most 40, 30, 25 at SS, TT, FF, branches within 10 | routed, before the ECO: 238.9 mean, skew 33.4 / 25.6 / 21.7; the ECO put every branch within -6.2 to +7.8 at SS | 239.0, 24.4 / 19.3 / 17.4, +7.6 |
 | Hold buffers added by the flow at most 2,202 | 2,119 (SRAM 584, scan 542, ports 692, functional 301), all added by global routing; detailed routing and the ECO added none | 1,937 |
-| Cell power at most 46.2 mW (0.963 nJ a voxel), sign-off's figure at most 67.0 mW | not yet measured | 39.67 mW (0.917 nJ), 58.17 mW |
+| Cell power at most 46.2 mW (0.963 nJ a voxel), sign-off's figure at most 67.0 mW | 45.76 mW (0.952 nJ), 66.56 mW, clock group 4.23 mW (estimate: typical SRAM views) | 39.67 mW (0.917 nJ), 58.17 mW |
 | Release 2.0's die and pins, abstract equal to release 1.2's listing | die 179.010 x 119.340 um, 56.07% starting utilization; abstract not yet built | equal |
 | At most 100,000 cells | 61,864 at synthesis, 64,839 routed | 63,503, 67,041 placed |
 | No overflow before detailed routing; routing and DRC clean | no overflow at global routing (15.72% usage); detailed routing to 0 violations in 60 minutes; the ECO's router report at 0 markers; sign-off's routing and DRC checks not yet finished | clean |
 | Bench, coverage, mutants, gate checks, tag age, four-state, scan flush on the grade | lane bench, 11 of 12 bench runs, 12 of 13 gate-check runs (`tag_age` 1,023) and the four-state check pass; `reset_cfg` fails in the locked bench; sign-off's coverage and mutants cannot run (below); scan flush not yet run | all pass |
-| Static IR drop at most 3% | 1.50% (estimate: typical SRAM views) | 1.406% (estimate) |
-| SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet: bench, coverage and mutants stand open with the locked bench's fault; the first sign-off run (with `--record`) had not ended | `SIGNOFF PASS snowcap_mrf` |
+| Static IR drop at most 3% | 1.966% (estimate: typical SRAM views) | 1.406% (estimate) |
+| SIGNOFF PASS with `--release` on `snowcap_mrf_fast` | not yet: `SIGNOFF OPEN snowcap_mrf_fast: 24 passed; open: bench, coverage, mutants, gatesim` (the locked bench's fault); goals 11 of 11 | `SIGNOFF PASS snowcap_mrf` |
 
 The grade's `test=reset_cfg` stops at `vi_ready low 34 cycles after entry 15` in the locked testbench. The bench allows
 a late `vi_ready` only while its own register write is outstanding, while after a `clk_cfg` reset the core correctly
