@@ -19,8 +19,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Hold every scan flop on its scan input and every clock gate open, which is what shift means.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this mode times the shift paths (scan_en high), the capture paths at the shift clock
+# (scan_en low) and the switching of scan_en itself, from its port to the SE pin of every scan flop and clock gate.
+# The functional mode holds scan_en at 0 (func.sdc).
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,7 +50,8 @@ set_input_delay {*}$cfg_edge -min 0 $cfg_inputs
 set_output_delay {*}$cfg_edge -max $port_budget $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
-# The scan enable reaches the flops of both domains
+# The scan enable reaches the flops of both domains, so it is timed against both clocks with the budget of the other
+# ports: setup and hold of its switching at every SE pin
 set_input_delay {*}$cfg_edge -max $port_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_edge -min 0 -add_delay [get_ports scan_en]
 

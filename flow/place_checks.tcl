@@ -36,8 +36,7 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$sdc
 puts "Read constraints/$sdc"
 
 # Timing checks of the mode
-# Registers behind a clock gate whose test enable is held at 1 get no clock edge in OpenSTA, so in shift only the
-# constraints themselves are checked here.
+# The shift mode gives every path the 10 ns shift period, so in shift only the constraints themselves are checked here.
 if {$mode eq "func"} {
     estimate_parasitics -placement
     check_setup -verbose

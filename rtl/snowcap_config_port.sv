@@ -36,6 +36,7 @@ module snowcap_config_port
     logic [7:0]  addr_in;
     logic [31:0] wdata_in;
     logic        req_was_low;
+    logic        in_reset;
     logic        core_running;
     logic        core_ack;
     logic        take;
@@ -54,12 +55,14 @@ module snowcap_config_port
     logic        finish;
     logic        rdata_clk;
 
-    // Register the port
+    // Register the port. cfg_req is sampled in reset too, so that a low sample taken in reset counts.
     always_ff @(posedge clk) begin
-        if (rst)
-            req_in <= 1'b0;
-        else
-            req_in <= cfg_req;
+        req_in <= cfg_req;
+    end
+
+    // High from the second cycle of a reset of clk_cfg
+    always_ff @(posedge clk) begin
+        in_reset <= rst;
     end
 
     always_ff @(posedge clk) begin
@@ -92,7 +95,9 @@ module snowcap_config_port
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            req_was_low <= 1'b0;
+            // The first cycle of the reset forgets every earlier sample, and a low sample taken in the reset counts,
+            // so a request held high through the reset is not taken, and one raised as the reset ends is.
+            req_was_low <= in_reset && (req_was_low || !req_in);
             request <= 1'b0;
             cfg_ack <= 1'b0;
         end else begin

@@ -158,10 +158,18 @@ module snowcap_slice_loader
         end
     end
 
+    // Tag age has a meaning only once the loader has been reset after power-up or after a scan shift, and until
+    // scan_en rises again. The flag serves the assertion alone, so synthesis removes it with the assertion.
+    logic tag_age_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        tag_age_armed <= !scan_en && (tag_age_armed || rst);
+    end
+
     // Check the age of every valid tag against S - 1. The age is offset by 3, so that one unsigned compare holds it to
     // -3 to 1,023 and fails every age from 1,024 to 4,092, including those that the modular order reads as newer.
     for (genvar b = 0; b < BUFFERS; b++) begin : g_tag_age
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst || scan_en || !tag_age_armed)
             !tag_valid[b] || STREAM_WIDTH'(oldest_kept - tag[b] + 12'd3) <= 12'd1026);
     end
 

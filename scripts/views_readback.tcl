@@ -125,10 +125,15 @@ proc check_sdc_text {path mode} {
             fail "[file tail $path] has an unparsed line: $line"
         }
     }
-    set case_value [expr {$mode eq "shift" ? 1 : 0}]
-    set case_pattern [format {^set_case_analysis %d \[get_ports \{scan_en\}\]$} $case_value]
-    if {![regexp -line $case_pattern $text]} {
-        fail "[file tail $path] does not hold scan_en at $case_value"
+    # The functional mode holds scan_en at 0. The shift mode leaves it free, so that its switching is timed.
+    set case_found [regexp -line {^set_case_analysis ([01]) \[get_ports \{scan_en\}\]$} $text -> case_value]
+    if {$mode eq "shift"} {
+        if {$case_found} {
+            fail "[file tail $path] holds scan_en at $case_value, where the shift mode leaves it free"
+        }
+        set case_value free
+    } elseif {!$case_found || $case_value != 0} {
+        fail "[file tail $path] does not hold scan_en at 0"
     }
     if {[lsort $clocks] ne {clk_cfg clk_core}} {
         fail "[file tail $path] defines the clocks '$clocks' with a number, not clk_core and clk_cfg"
@@ -155,7 +160,7 @@ proc check_sdc_text {path mode} {
     set inputs [expr {[dict exists $delays input] ? [dict size [dict get $delays input]] : 0}]
     set outputs [expr {[dict exists $delays output] ? [dict size [dict get $delays output]] : 0}]
     puts "views_readback: [file tail $path]: clocks [lsort $clocks], $inputs inputs and $outputs outputs with delays,\
-        [dict size $loads] loads, scan_en held at $case_value, $missing missing"
+        [dict size $loads] loads, scan_en $case_value, $missing missing"
 }
 
 # Compare two port timing tables
