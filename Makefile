@@ -430,6 +430,77 @@ tag-age-fault:
 		echo "run $$run: fails at the tag age assertion, as it must"; \
 	done
 
+# Resets of clk_cfg with cfg_req held high through them, a request raised at the first clk_cfg edge after a release,
+# and scan shift at 100 MHz on both clocks, on release 2.0's RTL against the model's cases in tests/cases/reset_scan.
+# The scan run is repeated from random power-up states, so that an assertion that fires before the first reset fails it.
+RESET_SCAN = build/reset_scan
+RESET_SCAN_RUNS = drain launch acked lowered scan_shift
+RESET_SCAN_SEEDS = 1 2 3 4 5 6 7 8
+RESET_SCAN_SOURCES = $(DESIGN_FILES) tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+	tests/reset_scan/snowcap_reset_scan_tb.sv
+RESET_SCAN_FAULT = build/reset_scan_fault
+RESET_SCAN_FAULT_SOURCES = $(patsubst rtl/snowcap_config_port.sv,$(RESET_SCAN_FAULT)/snowcap_config_port.sv,\
+	$(patsubst rtl/snowcap_slice_loader.sv,$(RESET_SCAN_FAULT)/snowcap_slice_loader.sv,$(RESET_SCAN_SOURCES)))
+
+# Build the bench in the folder $(1) from the sources $(2)
+reset_scan_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	-j $(NUM_CORES) --top-module snowcap_reset_scan_tb -Mdir $(1)/verilator -o snowcap_reset_scan_tb $(2) > $(1)/build.log
+
+# Run the bench of the folder $(1) with the arguments $(2) into the log $(3), keeping its exit status
+reset_scan_run = $(1)/verilator/snowcap_reset_scan_tb $(2) > $(1)/$(3).log 2>&1; \
+	echo "$$?" > $(1)/$(3).status; \
+	echo "$(3): $$(grep -h '^run [a-z_]*: \(PASS\|FAIL\)\|Assertion failed' $(1)/$(3).log | head -n 1)"
+
+.PHONY: reset-scan reset-scan-fault
+
+# Every run must end in its PASS line with exit status 0, and no error or assertion may show in its log
+reset-scan:
+	mkdir -p $(RESET_SCAN)
+	$(call reset_scan_build,$(RESET_SCAN),$(RESET_SCAN_SOURCES))
+	for run in $(RESET_SCAN_RUNS); do \
+		$(call reset_scan_run,$(RESET_SCAN),+test=$$run,$$run); \
+		[ "$$(cat $(RESET_SCAN)/$$run.status)" = 0 ] && grep -q "^run $$run: PASS" $(RESET_SCAN)/$$run.log \
+			&& ! grep -q "ERROR\|FAIL\|Assertion failed" $(RESET_SCAN)/$$run.log || exit 1; \
+	done
+	for seed in $(RESET_SCAN_SEEDS); do \
+		$(call reset_scan_run,$(RESET_SCAN),+test=scan_shift +verilator+rand+reset+2 +verilator+seed+$$seed,scan_shift_seed$$seed); \
+		[ "$$(cat $(RESET_SCAN)/scan_shift_seed$$seed.status)" = 0 ] \
+			&& grep -q "^run scan_shift: PASS" $(RESET_SCAN)/scan_shift_seed$$seed.log \
+			&& ! grep -q "ERROR\|FAIL\|Assertion failed" $(RESET_SCAN)/scan_shift_seed$$seed.log || exit 1; \
+	done
+
+# The same bench on the port and loader before their fixes. The three held-request runs must fail, and the scan run
+# must stop at the tag age assertion after the shift has started. The run lowered passes on both.
+reset-scan-fault:
+	mkdir -p $(RESET_SCAN_FAULT)
+	patch --fuzz=0 -p1 -o - rtl/snowcap_config_port.sv < tests/cases/reset_scan/held_request.patch \
+		> $(RESET_SCAN_FAULT)/snowcap_config_port.sv
+	patch --fuzz=0 -p1 -o - rtl/snowcap_slice_loader.sv < tests/cases/reset_scan/scan_tag_age.patch \
+		> $(RESET_SCAN_FAULT)/snowcap_slice_loader.sv
+	$(call reset_scan_build,$(RESET_SCAN_FAULT),$(RESET_SCAN_FAULT_SOURCES))
+	for run in drain launch acked; do \
+		$(call reset_scan_run,$(RESET_SCAN_FAULT),+test=$$run,$$run); \
+		grep -q "^run $$run: FAIL" $(RESET_SCAN_FAULT)/$$run.log || exit 1; \
+		echo "run $$run: fails, as it must"; \
+	done
+	$(call reset_scan_run,$(RESET_SCAN_FAULT),+test=scan_shift,scan_shift)
+	sed -n '/^progress: scan shift/,$$p' $(RESET_SCAN_FAULT)/scan_shift.log \
+		| grep -q "Assertion failed in .*u_slice_loader.g_tag_age"
+	echo "run scan_shift: stops at the tag age assertion in the shift, as it must"
+	for seed in $(RESET_SCAN_SEEDS); do \
+		$(call reset_scan_run,$(RESET_SCAN_FAULT),+test=scan_shift +verilator+rand+reset+2 +verilator+seed+$$seed,scan_shift_seed$$seed); \
+	done
+	grep -l "^\[0\] %Error: .*Assertion failed in .*u_slice_loader.g_tag_age" $(RESET_SCAN_FAULT)/scan_shift_seed*.log
+	echo "run scan_shift: stops at the tag age assertion at time zero from at least one random state, as it must"
+
+# Regenerate the cases with the other vectors, so that vectors-check compares them too
+.PHONY: reset-scan-vectors
+
+vectors: reset-scan-vectors
+
+reset-scan-vectors:
+	$(PYTHON) tests/reset_scan/gen_reset_scan.py
+
 # Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run
 # r21's, and the same check on a list with one hash changed, which must fail
 RELEASE_HASHES = tests/cases/release_2_1.md5
@@ -450,7 +521,7 @@ release-check-fault:
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-TESTS = model lane-test bench gate-checks tag-age-fault mutants fourstate
+TESTS = model lane-test bench gate-checks tag-age-fault reset-scan reset-scan-fault mutants fourstate
 
 test: vectors-check $(TESTS)
 
