@@ -189,7 +189,7 @@ so q = 2 gives g = 1 and r = 1/2 exactly, whatever the difference. ``model/gen_r
 ``rtl/snowcap_lane_rom_pkg.sv``, and ``model/test_lane.py`` fails when that file differs from the model.
 
 Over every input code, each table output is within 0.8 LSB of 2^-20 of the function (log2 0.59, exp2 0.76, reciprocal
-0.71, rounding included).
+0.70, rounding included).
 
 Zero difference
 ---------------

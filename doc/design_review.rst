@@ -138,8 +138,9 @@ Second round
      - Bench run ``test=depths``: DEPTH 1 to 3 with a volume that is updated between passes and a DMA that keeps the rule.
 
 Case 11 and 14 also ask for minimum reset lengths that cover the pipeline drain and a complete handshake. With the
-crossing data held in flops without reset, no reset needs to outlast a handshake, so the minimum lengths in
-:doc:`interface` cover only the synchronizers.
+crossing data held in flops without reset, a reset never changes data that the other domain is taking. The minimum
+lengths in :doc:`interface` cover the synchronizers, and the ``rst_cfg_n`` minimum also covers the drain of a write that
+the reset abandons.
 
 ECO ``slice_tag`` review
 ------------------------

@@ -228,7 +228,11 @@ Resets
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous to both clocks, and each is synchronized inside its own
 domain. Hold each reset low for at least 48 ``clk_core`` cycles and at least 4 ``clk_cfg`` cycles, whichever is longer,
-with both clocks running. At the functional clocks that is 42.7 ns, and with both clocks at 10 ns it is 480 ns.
+with both clocks running. At the functional clocks that is 42.7 ns, and with both clocks at 10 ns it is 480 ns. Hold
+``rst_cfg_n`` low for at least ``L + 8`` ``clk_core`` cycles plus 2 ``clk_cfg`` cycles as well, so that the core
+finishes a request that the reset abandons, and its acknowledge reaches the port, before the port can launch the next.
+``L`` is the result latency, 59 cycles for release 2.0 and the compact derivative. The minimum of ``rst_cfg_n`` is
+therefore 79.6 ns at the functional clocks and 690 ns with both clocks at 10 ns.
 
 At power-up, start both clocks, assert both resets for the minimum length and release them in any order. The weight
 table is not cleared by either reset and powers up unknown. Load each weight set that you use through the configuration
@@ -246,15 +250,16 @@ Either reset can also be asserted alone, at any time and in mid-traffic.
    * - ``rst_core_n``
      - Voxels in flight are lost without a result. Parameter registers return to their reset values and
        ``CFG_STATUS.CORE_RESET`` is set. The weight table keeps its contents.
-     - Restart the slice stream at slice 0 of pass 0 and the index order from its start. Write the parameters again if
-       they differ from their reset values.
+     - Restart the slice stream at slice 0 of pass 0 and the index order from its start. Write the parameters,
+       ``LAST_Z`` included, before the index stream restarts, because the first index latches ``LAST_Z`` for pass 0.
    * - ``rst_cfg_n``
      - The configuration port returns to idle. Core traffic goes on.
      - Lower ``cfg_req`` before the next request, because a request is taken only after ``cfg_req`` has been seen low.
        A request in progress may complete in the core without an acknowledge.
 
 No port accepts a transfer while the logic behind it is in reset. ``sl_ready`` and ``vi_ready`` fall within four
-``clk_core`` cycles of the fall of ``rst_core_n``, and ``cfg_ack`` stays low while either domain is in reset.
+``clk_core`` cycles of the fall of ``rst_core_n``, and ``cfg_ack`` is low from the fourth ``clk_cfg`` edge after either
+reset falls until that reset ends.
 
 Power
 -----
@@ -287,7 +292,9 @@ Scan
 
 Nine chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by
 ``clk_cfg``. To shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` high, which puts every scan flop on its
-scan input and opens every clock gate. In the functional mode ``scan_en`` must be held low.
+scan input and opens every clock gate. In the functional mode ``scan_en`` must be held low. Switch ``scan_en`` within
+40% of the 10 ns period after the clock edge, as for the other ports in shift. After a shift, assert both resets for
+their minimum length before the functional mode, as at power-up.
 
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
@@ -526,9 +533,12 @@ run. This section gives what the parent can plan on now.
    * - Result latency after the accept, constant
      - 59 cycles (52.5 ns)
      - 64 cycles (51.2 ns)
-   * - Shortest reset of either domain, with both clocks running
+   * - Shortest ``rst_core_n``, with both clocks running
      - 48 ``clk_core`` cycles and 4 ``clk_cfg`` cycles
      - 50 ``clk_core`` cycles (40.0 ns) and 4 ``clk_cfg`` cycles
+   * - Shortest ``rst_cfg_n``, with both clocks running
+     - 67 ``clk_core`` cycles and 2 ``clk_cfg`` cycles (79.6 ns), 690 ns with both clocks at 10 ns
+     - 72 ``clk_core`` cycles and 2 ``clk_cfg`` cycles (77.6 ns), 740 ns with both clocks at 10 ns
    * - SRAM power for IR analysis
      - 4.0 and 2.5 mW (18.5 mW)
      - 4.5 and 2.8 mW (20.8 mW)
@@ -537,8 +547,9 @@ run. This section gives what the parent can plan on now.
      - at most 0.963 nJ (46.2 mW at 800 ps)
 
 The data-term engine's result schedule must take the grade's latency of 64 cycles in place of 59. The parent's
-scheduler and DMA see the same handshakes, the same 26 cycles a voxel and the same order of results. A reset must
-last at least 50 ``clk_core`` cycles at 800 ps, which is the same 4 ``clk_cfg`` cycles as before.
+scheduler and DMA see the same handshakes, the same 26 cycles a voxel and the same order of results. ``rst_core_n``
+must last at least 50 ``clk_core`` cycles at 800 ps, which is the same 4 ``clk_cfg`` cycles as before, and ``rst_cfg_n``
+at least 72 ``clk_core`` cycles plus 2 ``clk_cfg`` cycles.
 
 Compact derivative (release 2.1)
 --------------------------------

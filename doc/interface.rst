@@ -22,10 +22,16 @@ Clocks and resets
    * - ``rst_cfg_n``
      - Configuration reset, active low. Asynchronous to both clocks, synchronized inside.
 
+Either clock may run slower than its nominal period, at any ratio to the other. Figures given for the nominal clocks
+hold only there. ``clk_cfg`` may stop while no configuration request is outstanding.
+
 Each reset must be held low for at least 48 ``clk_core`` cycles and at least 4 ``clk_cfg`` cycles, whichever is longer,
 with both clocks running. This covers the three-cycle reset synchronizer of each domain and the two-flop synchronizer that
-reports a core reset to the configuration side. Both resets may be asserted and released in any order and at any time
-relative to traffic.
+reports a core reset to the configuration side. ``rst_cfg_n`` must also be held low for at least ``L + 8`` ``clk_core``
+cycles plus 2 ``clk_cfg`` cycles (``L`` is the result latency), so that the core finishes a request that the reset
+abandons, and its acknowledge reaches the port, before the port can launch the next. That is 67 ``clk_core`` cycles
+for release 2.0 and the compact derivative, 72 for the 1.25 GHz grade and 48 at four lanes, each plus 2 ``clk_cfg``
+cycles. Both resets may be asserted and released in any order and at any time relative to traffic.
 
 A reset of ``clk_core`` alone clears the slice buffer tags, the issue state, every valid bit of the pipeline, the
 accumulator and the result registers, and returns the parameter registers to their reset values. Voxels in flight are
@@ -38,8 +44,10 @@ Core traffic goes on undisturbed. A request that had already reached the core is
 acknowledged at the port.
 
 No port accepts a transfer while the logic behind it is in reset: ``sl_ready`` and ``vi_ready`` fall within four ``clk_core``
-cycles of the fall of ``rst_core_n`` and stay low until the core leaves reset, and ``cfg_ack`` stays low while either
-domain is in reset. A request is taken after a reset of ``clk_cfg`` only once ``cfg_req`` has been seen low.
+cycles of the fall of ``rst_core_n`` and stay low until the core leaves reset. ``cfg_ack`` is low from the fourth
+``clk_cfg`` edge after either reset falls until that reset ends. A write acknowledged before then was executed before the
+reset, and a core reset then returns a core-side register to its reset value. A request is taken after a reset of
+``clk_cfg`` only once ``cfg_req`` has been seen low at a ``clk_cfg`` edge from the fourth after ``rst_cfg_n`` falls.
 
 Slice load port
 ---------------
@@ -210,11 +218,13 @@ Configuration port
 The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable and keeps them so until
 ``cfg_ack`` is high. It then lowers ``cfg_req`` for at least one cycle before the next request. The block takes a request
 only after it has seen ``cfg_req`` low since the last acknowledge. ``cfg_rdata`` holds its value outside the acknowledge
-cycle. Configuration-side registers answer within three ``clk_cfg`` cycles. A core-side register is reached through a
-four-phase request and acknowledge crossing with two-flop synchronizers on both sides. At the nominal clocks a ``CONTROL``
-or ``STATUS`` access is acknowledged within six ``clk_cfg`` cycles, counted from the first ``clk_cfg`` edge that samples
-``cfg_req`` high to the edge that samples ``cfg_ack`` high, whatever the voxel traffic, as long as no reset has been asserted
-since the previous acknowledge. Other core-side accesses take as long plus any wait for the pipeline to drain.
+cycle, and is 0 after a reset of ``clk_cfg``. A core-side register is reached through a four-phase request and acknowledge
+crossing with two-flop synchronizers on both sides. At the nominal clocks a ``CONTROL`` or ``STATUS`` access is
+acknowledged within six ``clk_cfg`` cycles, counted from the first ``clk_cfg`` edge that samples ``cfg_req`` high to the
+edge that samples ``cfg_ack`` high, whatever the voxel traffic, for a request raised after both resets have been high for
+four ``clk_cfg`` cycles, with no reset before its acknowledge. Other core-side accesses take as long plus any wait for the
+pipeline to drain. Configuration-side registers answer within three ``clk_cfg`` cycles under the same condition. Every
+request, configuration-side ones too, waits while either domain is in reset.
 
 Registers
 ---------
@@ -289,7 +299,7 @@ Registers
      - RO, W1C
      - 1
      - Bit 0 ``CORE_RESET`` (W1C): the core has been reset since this bit was last cleared, so its parameter registers
-       hold their reset values.
+       hold their reset values. A reset of ``clk_cfg`` sets it too.
 
 Other addresses read 0 and ignore writes. Unused bits read 0.
 
@@ -322,8 +332,8 @@ Where requests meet
      - The index is not accepted until ``HOLD`` is cleared. An index accepted before the write keeps its result.
    * - A reserved set is issued in the cycle in which ``STATUS`` is written with bit 1 set
      - The set wins: ``SET_ERROR`` reads 1 afterwards.
-   * - The core reset is seen in the cycle in which ``CFG_STATUS`` is written with bit 0 set
-     - The set wins: ``CORE_RESET`` reads 1 afterwards.
+   * - ``CFG_STATUS`` is written with bit 0 set during a core reset
+     - The write waits until the core has left reset and is then executed: ``CORE_RESET`` reads 0 afterwards.
    * - The loader and the window unit use the slice buffer
      - Never the same SRAM in one cycle: the loader writes only a buffer that no accepted voxel reads.
    * - The weight SRAM is written while voxels read it

@@ -383,7 +383,7 @@ Constraints by mode
    * - ``shift``
      - ``constraints/shift.sdc``
      - both at 10 ns
-     - ``scan_en`` = 1
+     - none: shift paths, capture paths and the switching of ``scan_en`` are all timed
 
 Clock uncertainty is 27 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAMs, which
 have only a typical view, by 10%. Every figure on an SRAM path is an estimate for that reason. Port budgets count from the
@@ -689,11 +689,14 @@ keeps ``constraints/shift.sdc``, with both clocks at 10 ns. Uncertainty, derates
    * - Stage balance window, 20% of the period
      - 178 ps
      - 160 ps
-   * - Shortest reset of either domain
+   * - Shortest ``rst_core_n``
      - 48 ``clk_core`` cycles
      - 50 ``clk_core`` cycles (40.0 ns)
+   * - Shortest ``rst_cfg_n``, ``L + 8`` ``clk_core`` cycles plus 2 ``clk_cfg`` cycles
+     - 79.6 ns, 690 ns with both clocks at 10 ns
+     - 77.6 ns, 740 ns with both clocks at 10 ns
 
-A reset must still last at least 4 ``clk_cfg`` cycles, which is 50 ``clk_core`` cycles at 800 ps. The grade's bench
+``rst_core_n`` must still last at least 4 ``clk_cfg`` cycles, which is 50 ``clk_core`` cycles at 800 ps. The grade's bench
 cases (``tests/cases/fast``, written by ``model/gen_fast_cases.py`` from the same generator) hold every scripted reset
 for at least 50 cycles and the first reset of each run for 63 cycles (50.4 ns), so that the monitor's ``clk_cfg``
 checks arm.

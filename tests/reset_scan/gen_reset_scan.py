@@ -297,7 +297,7 @@ def scan_shift():
     run.op(OP_SCAN, 0, 3000)
     run.op(OP_CLOCKS, 0, 889, 10000)
     run.note("reset")
-    run.op(OP_RESET, RESET_CORE | RESET_CFG, 43000)
+    run.op(OP_RESET, RESET_CORE | RESET_CFG, 80000)
     run.block.reset_core()
     run.block.reset_cfg()
     run.read(model.CFG_STATUS)

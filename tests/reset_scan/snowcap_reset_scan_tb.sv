@@ -32,8 +32,9 @@ module snowcap_reset_scan_tb;
     localparam int FLIGHT_SLOTS = 64;
     localparam int ALTERNATIVES = 4;
 
-    // Minimum reset at the functional clocks: 48 clk_core cycles and 4 clk_cfg cycles
-    localparam real RESET_NS = 43.0;
+    // Minimum rst_cfg_n at the functional clocks: 67 clk_core cycles plus 2 clk_cfg cycles (79.6 ns), which also covers
+    // the 48 clk_core cycles and 4 clk_cfg cycles of rst_core_n
+    localparam real RESET_NS = 80.0;
     localparam real CFG_PHASE_NS = 3.3;
 
     // Held requests: rst_cfg_n falls 2.4 ns after cfg_req rises, or 5 ns after the acknowledge, and cfg_req stays

@@ -204,9 +204,6 @@ doc/integration.rst, "Release 2.0".
   in three draws.
 - The SRAM clocks of `r2s` arrive up to 0.6 ps before the register mean at FF, against the specification's design
   value of 0 to 10 ps late.
-- The tag age assertion can fire at time 0 in a run that starts from random flop values, before the reset reaches the
-  loader. Every RTL run of the project starts from zeros, and the netlist runs carry no assertion
-  (doc/verification.rst).
 - Run `r2a` was placed from commit `32c420d`, before the assertion entered the loader; the two synthesized netlists are
   identical but for source-line attributes.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
@@ -221,7 +218,7 @@ doc/integration.rst, "Release 2.0".
 
 | Command | What it does |
 |---|---|
-| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks with the tag age probe, the tag age fault run, coverage and mutants, and the four-state reset check |
+| `make test` | Model checks, generated files against the committed ones, the lane unit bench, the top-level bench, the clock-gate checks with the tag age probe, the tag age fault run, the reset and scan bench and its fault run, coverage and mutants, and the four-state reset check |
 | `make ci` | `vectors-check`, then the tests beside synthesis and floorplan, global placement of release 2.0 beside the compact derivative's floorplan and global placement, and the placement checks beside `signoff run --early` on each placed database, each step logged in `build/ci` (the CI command) |
 | `make place` | The flow through global placement with the floorplan, SLVT and utilization checks. `FLOW_VARIANT=compact` (or any variant named `compact*`) builds the compact derivative from `flow/compact.mk` and base's synthesized database, and `scripts/check_floorplan --config` reads each configuration's targets |
 | `make stage-balance` | Worst setup slack of every lane stage on the placed database (`BALANCE_CELLS=1` adds each stage's fan-in cone cells and SLVT share) |
@@ -238,6 +235,7 @@ doc/integration.rst, "Release 2.0".
 | `make congestion-map` | Global routing of `MAP_ODB` (default the variant's `5_1_grt.odb`) again with the flow's layers, its overflowing edges (`build/reports/MAP_NAME/congestion.rpt`) and a picture of the congestion (`build/pictures/MAP_NAME_congestion.png`) |
 | `make gate-checks` | Every bench run again, and `test=tag_age`, with the clock-gate checks bound into the lanes and the window and the tag age probe into the loader |
 | `make tag-age-fault` | `test=jumps` on release 1.1's loader, which must stop at the tag age assertion |
+| `make reset-scan`, `make reset-scan-fault` | The reset and scan bench: `cfg_req` held high through a minimum `rst_cfg_n` pulse in three cases, a request raised as the reset ends, and a scan shift with assertions on, from eight random power-up states too; then the same bench on the port and loader without their fixes, where the three held-request runs must fail and the shift must stop at the tag age assertion |
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 | `FLOW_VARIANT=fast` | Any target above for the 1.25 GHz grade (`flow/fast.mk`, `design_fast.json`, `signoff/snowcap_mrf_fast.toml`): its own synthesis, constraints and power limits, and its benches at 800 ps on `tests/cases/fast` in `build/fast` |
 | `make grade-copies`, `make grade-copies-faults` | The grade's gate checks and lane package against the locked files, which they may differ from only in the lane's groups, `LANE_STAGES` and `LANE_WEIGHT_DELAY`, and the same check on 18 changed copies, each of which must fail |
