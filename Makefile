@@ -502,8 +502,8 @@ reset-scan-vectors:
 	$(PYTHON) tests/reset_scan/gen_reset_scan.py
 
 # Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run
-# r21's, and the same check on a list with one hash changed, which must fail
-RELEASE_HASHES = tests/cases/release_2_1.md5
+# r22's, and the same check on a list with one hash changed, which must fail
+RELEASE_HASHES = tests/cases/release_2_2.md5
 
 .PHONY: release-check release-check-fault
 
@@ -529,7 +529,7 @@ test: vectors-check $(TESTS)
 # first and alone. Then release 2.0's tests and floorplan run beside the grade's tests, synthesis and floorplan, on
 # NUM_CORES and FAST_CI_CORES threads. Then two lanes: release 2.0's global placement, the grade's, and the grade's
 # placement checks on NUM_CORES threads; the derivative's floorplan and global placement on COMPACT_CORES, then the
-# placement checks of both 1.125 GHz configurations and the comparison with run r21's databases.
+# placement checks of both 1.125 GHz configurations and the comparison with run r22's databases.
 .PHONY: ci-floorplan ci-test ci-global-place ci-place ci-early ci-release-start ci-grade-start ci-base-lane ci-compact-lane
 
 CI_LOGS = build/ci
