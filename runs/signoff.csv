@@ -6,8 +6,8 @@ snowcap_mrf,cell_area_um2,8397.66
 snowcap_mrf,core_area_um2,20092.8
 snowcap_mrf,die_area_um2,21363.1
 snowcap_mrf,die_aspect,1.5
-snowcap_mrf,excepted_endpoints,416
-snowcap_mrf,exceptions,10
+snowcap_mrf,excepted_endpoints,11304
+snowcap_mrf,exceptions,9
 snowcap_mrf,hold_slack_ns,0.008932
 snowcap_mrf,issue_interval_excess,0
 snowcap_mrf,latency_excess,33
@@ -16,7 +16,7 @@ snowcap_mrf,period_ns,0.889
 snowcap_mrf,power_mw,58.2004
 snowcap_mrf,setup_slack_ns,0.020879
 snowcap_mrf,synth_cells,63503
-snowcap_mrf,timed_endpoints,22518
+snowcap_mrf,timed_endpoints,28038
 snowcap_mrf,wire_length_um,254827
 snowcap_mrf_compact,bench_lanes,1
 snowcap_mrf_compact,bench_latency_cycles,59
@@ -25,8 +25,8 @@ snowcap_mrf_compact,cell_area_um2,8401.65
 snowcap_mrf_compact,core_area_um2,17210.6
 snowcap_mrf_compact,die_area_um2,18387.7
 snowcap_mrf_compact,die_aspect,1.50049
-snowcap_mrf_compact,excepted_endpoints,416
-snowcap_mrf_compact,exceptions,10
+snowcap_mrf_compact,excepted_endpoints,11304
+snowcap_mrf_compact,exceptions,9
 snowcap_mrf_compact,hold_slack_ns,0.008653
 snowcap_mrf_compact,issue_interval_excess,0
 snowcap_mrf_compact,latency_excess,33
@@ -35,7 +35,7 @@ snowcap_mrf_compact,period_ns,0.889
 snowcap_mrf_compact,power_mw,58.1646
 snowcap_mrf_compact,setup_slack_ns,0.015478
 snowcap_mrf_compact,synth_cells,63503
-snowcap_mrf_compact,timed_endpoints,22590
+snowcap_mrf_compact,timed_endpoints,28038
 snowcap_mrf_compact,wire_length_um,254726
 snowcap_mrf_fast,bench_lanes,1
 snowcap_mrf_fast,bench_latency_cycles,64
