@@ -23,6 +23,13 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each raw reset enters its domain through a reset synchronizer, and rst_core_n also through a synchronizer in clk_cfg for CFG_STATUS"
 
+# The shift mode times rst_core_n as a clk_core input, so its path into clk_cfg is a crossing there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "the shift constraints time rst_core_n against clk_core, and it enters clk_cfg only through the two-flop synchronizer of CFG_STATUS; the search holds scan_en at 0, as in the functional mode"
+
 # Configuration handshake
 [[crossing]]
 scheme = "synchroniser"
