@@ -299,7 +299,7 @@ their minimum length before the functional mode, as at power-up.
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains in run ``full5`` (release 1.0)
+.. list-table:: Scan chains of release 2.0 and the compact derivative in run ``r22``
    :header-rows: 1
 
    * - Chains
@@ -316,8 +316,8 @@ delivers its data inverted at ``scan_out``.
      - true
    * - 8
      - ``clk_cfg``
-     - 233
-     - inverted
+     - 234
+     - true
 
 The chains are stitched by location after placement, and their lengths and order belong to one layout. The flow lists
 the flops of each chain in order in ``build/flow/reports/asap7/snowcap_mrf/base/scan_chains.txt``.

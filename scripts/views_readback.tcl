@@ -130,8 +130,10 @@ proc check_sdc_text {path mode} {
     if {$mode eq "shift"} {
         if {$case_found} {
             fail "[file tail $path] holds scan_en at $case_value, where the shift mode leaves it free"
+            set case_value "held at $case_value"
+        } else {
+            set case_value free
         }
-        set case_value free
     } elseif {!$case_found || $case_value != 0} {
         fail "[file tail $path] does not hold scan_en at 0"
     }
