@@ -299,7 +299,7 @@ their minimum length before the functional mode, as at power-up.
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains of release 2.0 and the compact derivative in run ``r22``
+.. list-table:: Scan chains of release 2.0 in run ``r22`` (release 2.2)
    :header-rows: 1
 
    * - Chains
@@ -319,7 +319,9 @@ delivers its data inverted at ``scan_out``.
      - 234
      - true
 
-The chains are stitched by location after placement, and their lengths and order belong to one layout. The flow lists
+Release 2.1's compact derivative, without the configuration port's fix, has 233 flops in chain 8,
+delivered inverted. The chains are stitched by location after placement, and their lengths and order belong to one
+layout. The flow lists
 the flops of each chain in order in ``build/flow/reports/asap7/snowcap_mrf/base/scan_chains.txt``.
 
 SRAM estimates
@@ -550,6 +552,112 @@ The data-term engine's result schedule must take the grade's latency of 64 cycle
 scheduler and DMA see the same handshakes, the same 26 cycles a voxel and the same order of results. ``rst_core_n``
 must last at least 50 ``clk_core`` cycles at 800 ps, which is the same 4 ``clk_cfg`` cycles as before, and ``rst_cfg_n``
 at least 72 ``clk_core`` cycles plus 2 ``clk_cfg`` cycles.
+
+Release 2.2
+-----------
+
+Release 2.2 builds release 2.0 again from the RTL with the configuration port's fix: a request that ``cfg_req``
+holds high through a reset of ``clk_cfg`` is no longer taken again after the release, and is neither executed nor
+acknowledged (see :doc:`interface`, "Clocks and resets"). The layout comes from run ``r22`` (``make signoff`` on a
+clean clone of ``f5eec35``, signed off at the release bars with the configuration of ``3c8827b``), and its views from
+``make views`` of ``base_eco`` in the same run. The shift constraints leave ``scan_en`` free, so that its switching
+is timed, and the shift view SDC does the same. The compact derivative of release 2.2 is not signed off, so the
+derivative's views remain those of release 2.1 below, without the fix.
+
+Take the late means of the table below as the clock pins' insertion delays. Against release 2.0 (run ``r2s``),
+``clk_core`` arrives 1.4 ps earlier at SS, 1.5 ps at TT and 1.5 ps at FF, and ``clk_cfg`` 1.9, 1.6 and 1.4 ps later.
+
+.. list-table:: Clock arrival at the registers of release 2.0 in run ``r22`` (ps), ``make clock-report`` on sign-off's extraction
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Late min
+     - Late mean
+     - Late max
+     - Skew
+     - Early min
+     - Early mean
+     - Early max
+   * - ``clk_core``
+     - SS
+     - 5,111
+     - 222.6
+     - 237.6
+     - 251.3
+     - 28.7
+     - 188.7
+     - 198.8
+     - 209.7
+   * - ``clk_cfg``
+     - SS
+     - 234
+     - 168.7
+     - 179.9
+     - 188.0
+     - 19.2
+     - 146.2
+     - 152.9
+     - 158.6
+   * - ``clk_core``
+     - TT
+     - 5,111
+     - 167.8
+     - 177.3
+     - 187.8
+     - 20.0
+     - 142.9
+     - 149.4
+     - 157.9
+   * - ``clk_cfg``
+     - TT
+     - 234
+     - 121.8
+     - 128.9
+     - 135.1
+     - 13.3
+     - 104.7
+     - 110.1
+     - 114.6
+   * - ``clk_core``
+     - FF
+     - 5,111
+     - 136.7
+     - 143.7
+     - 152.5
+     - 15.8
+     - 115.5
+     - 121.8
+     - 129.0
+   * - ``clk_cfg``
+     - FF
+     - 234
+     - 95.2
+     - 100.7
+     - 106.0
+     - 10.9
+     - 81.8
+     - 86.6
+     - 90.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against release 2.0
+   * - Ports, pins, pin order and outline
+     - Unchanged: ``make views`` held the abstract to release 1.2's listing (``make abstract-check``)
+   * - Configuration port
+     - A request held high through a ``clk_cfg`` reset waits until ``cfg_req`` has been seen low, and the minimum of
+       ``rst_cfg_n`` is longer (see "Resets")
+   * - Scan chains
+     - 5,345 flops, one more in chain 8, which now has 234 flops and delivers its data true at ``scan_out[8]``
+   * - Liberty models
+     - Characterized from the new layout; the read-back found every port of each model 2.6 to 4.4 ps more pessimistic
+       than flat timing
+   * - Masks
+     - Every mask, because the block is placed and routed again
 
 Compact derivative (release 2.1)
 --------------------------------

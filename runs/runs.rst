@@ -325,6 +325,27 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 63,503 (67,138 placed)
      - 161.8 x 106.4 um core, 67.6%
+   * - ``r22`` (release 2.0)
+     - ``f5eec35``, one ``make signoff`` of both configurations on a clean clone; release 2.2 with the configuration
+       port's fix, signed off again with ``3c8827b``'s crossing entry
+     - GDS, whole sign-off run, views and reports; the release run
+     - +13.98
+     - 0
+     - +8.14
+     - none
+     - 0
+     - 64,034 (67,330 placed)
+     - 174.7 x 115.0 um core, 58.0%
+   * - ``r22`` (compact derivative)
+     - ``f5eec35``, the same run; then its ECO routing every signal again at ``6f3297b``
+     - the ECO failed with 264 router markers; the trial ECO's layout failed sign-off on clock pin slew and skew
+     - +2.04 (trial ECO)
+     - 0
+     - +5.76
+     - none
+     - 0 (trial ECO)
+     - 64,034 (67,236 placed)
+     - 161.8 x 106.4 um core, 67.6%
    * - ``fast_rtl20``
      - ``153d911``'s RTL (20 lane stages) with the 1.25 GHz grade's constraints and flow settings, at 800 ps
      - the tree stage with its repair
@@ -379,3 +400,4 @@ Records:
    r21
    fast_rtl20
    fast_t1
+   r22

@@ -5,36 +5,32 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/r2s_final.png)
+![Routed layout](runs/r22_base_eco.png)
 
-The picture shows release 2.0's routed layout (run `r2s`): slice SRAMs on the west, the weight SRAM on the east, the
-lane in green, the window and slice logic in orange and the configuration unit in purple. The white strips in front of
-the SRAM pins were kept free of logic by placement blockages. [runs/r2s.rst](runs/r2s.rst) draws its clock tree over
-the placement.
+The picture shows release 2.0's routed layout after the timing ECO in release 2.2 (run `r22`): slice SRAMs on the
+west, the weight SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit
+in purple. The white strips in front of the SRAM pins were kept free of logic by placement blockages.
+[runs/r2s.rst](runs/r2s.rst) draws the clock tree of the same floorplan over the placement.
 
-**Status: release 2.0 is commit `aad048c`, signed off by run `r2s`, with nothing open.** Run `r2s` is `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `aad048c` with an empty `build/`: in 3 hours 46 minutes it
-built the layout from RTL, ran the timing ECO, and gave `SIGNOFF PASS snowcap_mrf: 28 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults` with nothing pending, then built and read back every view
-([runs/r2s.rst](runs/r2s.rst)). The clone had no locked copy beside it, so its `lock` check had nothing to compare;
-`signoff lock` in the project's checkout passed after the run, with the same locked files. The ECO now judges its
-router's own report, and ended at 0 markers. The earlier release run `r2r` at `3afb1e1` ([runs/r2r.rst](runs/r2r.rst))
-signed off too, but its ECO route had ended at 50 router markers that the ECO did not judge; `aad048c` removes their
-causes. Release 1.2 is commit `2c4ca40` (run `full7`), and releases 1.0 to 1.2 stay buildable from their commits.
+**Status: release 2.2 signs off release 2.0 again with the configuration port's fix; its compact derivative is not
+signed off yet.** Release 2.2
+mends three faults of releases 2.0 and 2.1: a request held high through a reset of `clk_cfg` was taken again after the
+release, from cleared staging registers; the loader's tag age assertion fired in scan shift and at time 0; and no
+sign-off mode timed the switching of `scan_en`. Run `r22` ([runs/r22.rst](runs/r22.rst)) is `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` on a clean clone of `f5eec35` with an empty `build/`: from one synthesis it built both
+configurations side by side, release 2.0 on 8 threads and the derivative on 7. Release 2.0's first sign-off failed
+`crossings` on one path that the shift mode now times (`rst_core_n` into the clk_cfg synchronizer of `CFG_STATUS`).
+With its entry added (commit `3c8827b`), sign-off of the same layout gave `SIGNOFF PASS snowcap_mrf: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults` with `--release` and nothing of release 2.0 pending, and
+its views were built and read back. The derivative's timing ECO left 264 router markers that three routes did not
+clear, so its layout of release 2.2 was not signed off; a trial ECO that routed every signal again cleared them but
+left 25 clock pins at 63.06 ps of slew at TT (at most 60) and 43.5 ps of `clk_core` skew (at most 40), and the
+derivative stays at release 2.1 until a fix is found. The clone had no locked copy beside it, so its `lock` check had nothing
+to compare; `signoff lock` in the project's checkout passed with the same locked files.
 
-**Release 2.1 is commit `1bea7f0`, signed off by run `r21`, with nothing open.** It adds the compact derivative,
-which implements release 2.0's netlist again in a die of 166.104 x 110.700 um (18,387.7 um2, 13.9% smaller) from 65%
-starting utilization (doc/spec.rst, "Compact derivative"), and keeps release 2.0 as it is. Run `r21` is `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of `1bea7f0` with an empty `build/`
-([runs/r21.rst](runs/r21.rst)): from one synthesis it built both configurations side by side, release 2.0 on 8 threads
-and the derivative on 7, in 3 hours 44 minutes, and gave `SIGNOFF PASS snowcap_mrf: 28 passed` and `SIGNOFF PASS
-snowcap_mrf_compact: 28 passed` (not applicable in each: lock, frozen, antenna, rebuilt, levels, faults) with nothing
-pending, then built and read back both sets of views. Release 2.0's layout came out as `r2s`'s: its routed and ECO
-layouts (DEF and netlist), its views and its clock, hold and power reports are equal file for file, and sign-off's
-figures too but for the mutant draw, which set the held-open exp2 gate aside. The derivative's layout came out as that
-of the development run `compact_c2` ([runs/compact_c2.rst](runs/compact_c2.rst)), the best of three floorplan trials
-([runs/compact_trials.rst](runs/compact_trials.rst)). As in `r2s`, the clone had no locked copy beside it, so its
-`lock` check had nothing to compare; `signoff lock` in the project's checkout passed with the same locked files.
+Release 2.0 is commit `aad048c` (run `r2s`, [runs/r2s.rst](runs/r2s.rst)) and release 2.1, which added the compact
+derivative, is commit `1bea7f0` (run `r21`, [runs/r21.rst](runs/r21.rst)). Both carry the configuration port's fault.
+Release 1.2 is commit `2c4ca40` (run `full7`), and releases 1.0 to 2.1 stay buildable from their commits.
 
 **Release 3.0, a 1.25 GHz speed grade, is under way and not signed off.** The grade closes the same function at
 800 ps at SS, with 26 cycles a voxel and release 2.0's outline and pins, so that the parent can place either grade in
@@ -49,8 +45,9 @@ router markers. Sign-off of that layout with `--record` gave `SIGNOFF OPEN snowc
 coverage, mutants, gatesim`, all four on the locked bench's `reset_cfg` fault, with setup +10.94 ps at SS, hold
 +8.03 ps at FF, 66.56 mW and every goal met; the views were not built. The grade's `reset_cfg` bench run fails in the
 locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
-Release 2.0 and the derivative are unchanged: CI holds release 2.0's synthesized netlist and both configurations'
-floorplan and placed databases to run `r21`'s, byte for byte.
+The grade shares the configuration port and the loader with release 2.0, so it has their fixes in its RTL, but its
+trial layout was built before them. CI holds release 2.0's synthesized netlist and both 1.125 GHz configurations'
+floorplan and placed databases to run `r22`'s, byte for byte.
 
 ![Routed layout of the compact derivative](runs/compact_c2_final.png)
 
@@ -60,49 +57,52 @@ edges facing a 26 um spine between the columns, and the weight SRAM on the east,
 
 ## Targets and measured results
 
-Release 2.0's figures are from run `r2s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco` at `aad048c`, and `make
-reports` in the same run); release 1.2's are from run `full7` at `2c4ca40`. The clock figures are the project's clock
-report (`make clock-report`) on sign-off's extraction with the 5% derate, with sign-off's own figures in brackets. Run
-`r21` built release 2.0 again beside the derivative and gave the same layout, views and figures, but for the RTL
-bench's run time and the mutant draw:
-28 of 30 (93.3%) and 19 of 20 (95.0%), with the held-open exp2 gate (number 15) set aside.
+Release 2.0's figures are those of release 2.2, run `r22` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco`, built
+at `f5eec35` and signed off with the configuration of `3c8827b`, and `make reports` in the same run); release 1.2's
+are from run `full7` at `2c4ca40`. The clock figures are the project's clock report (`make clock-report`) on sign-off's
+extraction with the 5% derate, with sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst) sets them beside
+run `r2s`'s, the layout of release 2.0 before the configuration port's fix.
 
-| Target (specification) | Release 2.0 (`r2s`) | Release 1.2 (`full7`) | Source |
+| Target (specification) | Release 2.0 (`r22`) | Release 1.2 (`full7`) | Source |
 |---|---|---|---|
 | Function bit-exact with the reference model | 12 of 12 bench runs pass, `test=jumps` included, on the RTL and on the synthesized and routed netlists; `test=tag_age` passes in `make gate-checks` | 12 of 12 on the patched copy | sign-off; `make gate-checks` |
 | Tag age at most 1,023 (loader assertion) | highest 1,023 (`test=tag_age`), 1,016 (`test=jumps`); the assertion fails release 1.1's loader | no run near the bound | `make gate-checks`, `make tag-age-fault` |
+| A request held through a `clk_cfg` reset is not taken until `cfg_req` has been seen low; no assertion fires in scan shift | `drain`, `launch`, `acked`, `lowered` and `scan_shift` pass, `scan_shift` from 8 random power-up states too; without the fixes the held-request runs fail and the shift stops at the tag age assertion | no test | `make reset-scan`, `make reset-scan-fault` |
 | Throughput: one voxel per ceil(26 / LANES) cycles | 26.00 cycles at `LANES = 1` | 26.00 | bench `test=workload` |
 | Latency at most 43 + interval (69 at one lane), constant | 59 cycles in the bench; 59 on each of 1,024 indices on the routed netlist | 59 on each of 1,024 indices | sign-off bench, `make latency-report` |
-| About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,041 placed (63,503 at synthesis) | 70,038 placed | sign-off |
-| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +13.36 ps (TT +235.4, FF +280.7), TNS 0 | +17.99 ps | sign-off |
-| Hold at SS, TT and FF | +8.26 ps at FF, +17.8 at TT, +26.8 at SS | +6.40 ps at FF | sign-off |
+| About 50,000 cells; `LANES` 1 to 4 nearest to it | 67,330 placed (64,034 at synthesis) | 70,038 placed | sign-off |
+| Setup at SS, 889 ps, 5% OCV, 27 ps uncertainty | +13.98 ps (TT +225.9, FF +276.3), TNS 0; shift mode +5,093.6 ps, on a path from `scan_en` | +17.99 ps | sign-off |
+| Hold at SS, TT and FF | +8.14 ps at FF, +19.0 at TT, +30.9 at SS, in both modes | +6.40 ps at FF | sign-off |
 | Stage balance: every lane stage within 178 ps of zero slack | 20 of 20 stages pass, propagated clocks | 20 of 20 | `make stage-balance-final` |
-| SLVT at most 25% of cells | 22.8% | 21.6% | `scripts/slvt_share` |
-| Starting utilization 56%, outline 3:2 | die 179.010 x 119.340 um, 55.67% at the floorplan, 57.94% routed | same outline, 59.25% | `scripts/utilization` |
-| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 10.5 ps | met; 21.0 ps | sign-off |
-| Clock pin slew at most 60 ps at TT | 35.1 ps (49.3 at SS) | 32.0 ps | clock report, sign-off |
-| `clk_core` mean insertion at SS at most 260 ps | 239.0 ps (219.6) | 320.8 ps (298.3) | clock report, sign-off goal |
-| `clk_core` skew at most 40, 30, 25 ps at SS, TT, FF | 24.4, 19.3, 17.4 ps (23.0) | 61.7, 45.5, 36.4 ps (59.1) | clock report, sign-off goal |
-| Each branch within 10 ps of the ungated mean, SS, TT, FF | +7.6, -5.0, -7.0 ps | -34.5, -27.5, -24.0 ps | clock report |
-| Hold buffers at most half of release 1.2's | 1,937 (SRAM 563, scan 460, ports 625, functional 289) | 4,405 | `make hold-report` |
-| Power below release 1.2's 60.15 mW, clock group reported | 58.17 mW, clock group 2.87 mW (estimate) | 60.15 mW, 4.75 mW | sign-off, `make power-report` |
-| `clk_cfg` mean arrival within 10 ps of release 1.2 | 178.0, 127.3, 99.3 ps at SS, TT, FF | 179.3, 128.5, 100.4 ps | clock report, sign-off goals |
+| SLVT at most 25% of cells | 22.3% | 21.6% | `scripts/slvt_share` |
+| Starting utilization 56%, outline 3:2 | die 179.010 x 119.340 um, 56.21% at the floorplan, 58.00% routed | same outline, 59.25% | `scripts/utilization` |
+| Port budgets (445, 355, 355 ps; 4.5 ns) | met; port skew 12.6 ps | met; 21.0 ps | sign-off |
+| Clock pin slew at most 60 ps at TT | 35.7 ps (48.6 at SS) | 32.0 ps | clock report, sign-off |
+| `clk_core` mean insertion at SS at most 260 ps | 237.6 ps (218.2) | 320.8 ps (298.3) | clock report, sign-off goal |
+| `clk_core` skew at most 40, 30, 25 ps at SS, TT, FF | 28.7, 20.0, 15.8 ps (24.8) | 61.7, 45.5, 36.4 ps (59.1) | clock report, sign-off goal |
+| Each branch within 10 ps of the ungated mean, SS, TT, FF | +5.1, +5.0, +5.7 ps | -34.5, -27.5, -24.0 ps | clock report |
+| Hold buffers at most half of release 1.2's | 1,894 (SRAM 593, scan 485, ports 608, functional 208) | 4,405 | `make hold-report` |
+| Power below release 1.2's 60.15 mW, clock group reported | 58.224 mW, clock group 2.926 mW (estimate) | 60.15 mW, 4.75 mW | sign-off, `make power-report` |
+| `clk_cfg` mean arrival within 10 ps of release 1.2 | 179.9, 128.9, 100.7 ps at SS, TT, FF | 179.3, 128.5, 100.4 ps | clock report, sign-off goals |
 | Pins and outline equal release 1.2's | equal: outline and all 297 pins | reference listing `tests/cases/abstract_release_1_2.txt` | `make abstract-check` in `make views` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 255,834 um; sign-off: 0 router violations, 0 DRC markers in 44 windows; the ECO's router report: 0 markers | 252,886 um; 0 and 0 | sign-off, `flow/eco.tcl` |
-| Static IR drop at most 3% (grid designed for 2%) | 1.406% (estimate: typical SRAM views) | 1.675% | sign-off |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 253,944 um; sign-off: 0 router violations, 0 DRC markers in 44 windows; the ECO's router report: 0 markers | 252,886 um; 0 and 0 | sign-off, `flow/eco.tcl` |
+| Static IR drop at most 3% (grid designed for 2%) | 1.909% (estimate: typical SRAM views) | 1.675% | sign-off |
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | the same | sign-off |
-| Mutants: 85% overall, 70% in control | 90.0% (27 of 30) and 95.0% (19 of 20), survivors 15, 25, 30 and 97 (15, the held-open exp2 gate, set aside in `r2r`'s draw and counted in `r2s`'s) | 93.3% (28 of 30) and 95.0% in `full7`'s draw | sign-off |
-| Scan: nine chains, shift at 100 MHz | 5,344 flops in 9 chains, ordered by clock leaf, all flushed and read back | the same, in location order | `make scan-flush` |
+| Mutants: 85% overall, 70% in control | 90.0% (27 of 30) and 95.0% (19 of 20), survivors 15, 25, 30 and 97 (15, the held-open exp2 gate, set aside in some draws and counted in this one) | 93.3% (28 of 30) and 95.0% in `full7`'s draw | sign-off |
+| Scan: nine chains, shift at 100 MHz | 5,345 flops in 9 chains, ordered by clock leaf, all flushed and read back; the RTL shifts with every assertion on (`make reset-scan`) | the same, in location order | `make scan-flush` |
 | Electrical rules, LVS, locked limits | pass (locked files compared by `signoff lock` in the checkout) | pass | sign-off |
-| GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 7 of 7; every Liberty port 3.0 to 4.1 ps more pessimistic than flat timing | built and read back, 7 of 7 | `make views` |
+| GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 7 of 7; every Liberty port 2.6 to 4.4 ps more pessimistic than flat timing | built and read back, 7 of 7 | `make views` |
 
-`signoff/pending` is empty. `runs/signoff.csv` holds the figures that run `r2a` recorded (`--record`); `r2s`'s
-`record` check held its figures within 2% of them.
+`signoff/pending` holds no row of release 2.0. `runs/signoff.csv` holds the figures that run `r2a` recorded
+(`--record`), with the four figures of the constraint checks renewed on `r22`'s routed layout; `r22`'s `record` check
+held its figures within 2% of them.
 
 ## Targets of the compact derivative
 
-Figures of run `r21` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco` at `1bea7f0`, and `make reports`
-in the same run), with release 2.0's from run `r2s` beside them; `r21`'s release 2.0 figures are the same. Times are in
+Figures of release 2.1, run `r21` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco` at `1bea7f0`, and
+`make reports` in the same run), with release 2.0's from run `r2s` beside them; `r21`'s release 2.0 figures are the
+same. Release 2.1's derivative carries the configuration port's fault, and its release 2.2 layout is not signed off
+([runs/r22.rst](runs/r22.rst), "Compact derivative"). Times are in
 ps; clock figures are the project's clock report on sign-off's extraction, with sign-off's own figures in brackets.
 
 | Target | Compact derivative (`r21`) | Release 2.0 (`r2s`) |
@@ -202,15 +202,15 @@ doc/integration.rst, "Release 2.0".
 - Sign-off's DRC deck runs on 44 of the die's 216 windows, and `r2s`'s layout was checked in one draw. Tree trial
   `r2d`, with the same tree settings and the same slacks after the tree's repair, routed on 4 threads, found no marker
   in three draws.
-- The SRAM clocks of `r2s` arrive up to 0.6 ps before the register mean at FF, against the specification's design
-  value of 0 to 10 ps late.
+- The weight SRAM's clock in `r22` arrives 5.6 ps before the register mean at SS (3.1 at TT, 1.8 at FF), against the
+  specification's design value of 0 to 10 ps late; it helps hold into that SRAM and costs setup only on its inputs.
 - Run `r2a` was placed from commit `32c420d`, before the assertion entered the loader; the two synthesized netlists are
   identical but for source-line attributes.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
   Sign-off's IR check is the only IR figure.
-- `make signoff` runs both configurations side by side: in `r21` the machine held up to 39.3 GB in the two detailed
-  routes and 43.8 GB in the two ECO routes, of its 47 GB, with 4.5 GB left free. A machine with less memory must run
-  `make signoff-layout` of each configuration in turn.
+- `make signoff` runs both configurations side by side: in `r22` the machine held up to 45.2 GB of its 47 GB while
+  both ECOs ran beside two sign-off runs of the constraint checks, with 3.2 GB left free. A machine with less memory
+  must run `make signoff-layout` of each configuration in turn.
 - The detailed placer keeps every pin mouth empty, although each is a partial blockage at 50%
   (runs/compact_trials.rst). `scripts/utilization` counts the mouths whole in the free-row density.
 
@@ -239,12 +239,12 @@ doc/integration.rst, "Release 2.0".
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 | `FLOW_VARIANT=fast` | Any target above for the 1.25 GHz grade (`flow/fast.mk`, `design_fast.json`, `signoff/snowcap_mrf_fast.toml`): its own synthesis, constraints and power limits, and its benches at 800 ps on `tests/cases/fast` in `build/fast` |
 | `make grade-copies`, `make grade-copies-faults` | The grade's gate checks and lane package against the locked files, which they may differ from only in the lane's groups, `LANE_STAGES` and `LANE_WEIGHT_DELAY`, and the same check on 18 changed copies, each of which must fail |
-| `make release-check`, `make release-check-fault` | Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run `r21`'s hashes (`tests/cases/release_2_1.md5`), and the same check on a changed hash, which must fail |
+| `make release-check`, `make release-check-fault` | Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run `r22`'s hashes (`tests/cases/release_2_2.md5`), and the same check on a changed hash, which must fail |
 
 The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative, with the grade's
 tests, synthesis and floorplan on 7 more threads beside release 2.0's, and its global placement and checks after release
-2.0's global placement. On a clean clone of `0441c3d` with an empty `HOME` it passed its 28 steps in 1,585 s (26.4
-minutes), while trial `fast_t1` ran its tree stage on 8 more threads of the 15; an unloaded run has not been timed.
+2.0's global placement. On a clean clone of `6f3297b` with an empty `HOME` it passed its 30 steps in 885 s (14.8
+minutes), while run `r22`'s compact ECO routed on 7 more threads of the 15; an unloaded run has not been timed.
 The grade's coverage and mutants are left out of CI (they cannot run, see above), as are its routing and sign-off.
 
 Tools: OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
