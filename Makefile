@@ -283,8 +283,12 @@ signoff:
 		tail -n 3 build/logs/signoff_base.log build/logs/signoff_compact.log; \
 		[ $$base -eq 0 ] && [ $$compact -eq 0 ]
 
+# The derivative's ECO routes every signal again. In run r22 the route of only its changed nets left 264 markers
+# (end-of-line keep-outs, spacing and shorts, most on the slice SRAMs' read-data nets) that three routes did not clear.
+SIGNOFF_ECO_ROUTE = $(if $(filter snowcap_mrf_compact,$(CONFIGURATION)),all,touched)
+
 signoff-layout: extract
-	$(MAKE) eco ECO_ROUTE=touched ECO_SPEF_SLOW=$(EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(EXTRACT)/parasitics/FF.spef
+	$(MAKE) eco ECO_ROUTE=$(SIGNOFF_ECO_ROUTE) ECO_SPEF_SLOW=$(EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(EXTRACT)/parasitics/FF.spef
 	$(MAKE) scan-flush FLOW_VARIANT=$(FLOW_VARIANT) LAYOUT=$(ECO_VARIANT)
 	rm -f $(SIGNOFF_DIR)/full.status
 	$(SIGNOFF) -D layout=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full; \

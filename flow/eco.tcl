@@ -52,6 +52,12 @@ if {$route_mode eq "all"} {
     source $::env(PDN_TCL)
     pdngen -ripup
     pdngen
+
+    # Rebuilding the grid drops every annotated parasitic, and the repairs below would then time the design without
+    # wires: in run r22 the branch balance saw an ungated mean of 172.8 ps in place of 239.9 and sized leaves down.
+    # Read sign-off's extraction again.
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
 }
 
 # Every netlist edit from here on is tracked by the incremental global router
