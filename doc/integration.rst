@@ -299,7 +299,7 @@ their minimum length before the functional mode, as at power-up.
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains of release 2.0 in run ``r22`` (release 2.2)
+.. list-table:: Scan chains of release 2.0 and the compact derivative in run ``r22`` (release 2.2)
    :header-rows: 1
 
    * - Chains
@@ -556,16 +556,18 @@ at least 72 ``clk_core`` cycles plus 2 ``clk_cfg`` cycles.
 Release 2.2
 -----------
 
-Release 2.2 builds release 2.0 again from the RTL with the configuration port's fix: a request that ``cfg_req``
-holds high through a reset of ``clk_cfg`` is no longer taken again after the release, and is neither executed nor
-acknowledged (see :doc:`interface`, "Clocks and resets"). The layout comes from run ``r22`` (``make signoff`` on a
-clean clone of ``f5eec35``, signed off at the release bars with the configuration of ``3c8827b``), and its views from
-``make views`` of ``base_eco`` in the same run. The shift constraints leave ``scan_en`` free, so that its switching
-is timed, and the shift view SDC does the same. The compact derivative of release 2.2 is not signed off, so the
-derivative's views remain those of release 2.1 below, without the fix.
+Release 2.2 builds release 2.0 and the compact derivative again from the RTL with the configuration port's fix: a
+request that ``cfg_req`` holds high through a reset of ``clk_cfg`` is no longer taken again after the release, and is
+neither executed nor acknowledged (see :doc:`interface`, "Clocks and resets"). Both layouts come from run ``r22``
+(``make signoff`` on a clean clone of ``f5eec35``; release 2.0 signed off at the release bars with the configuration of
+``3c8827b``, the derivative finished by the ECO of ``93a8204`` and signed off the same way), and their views from
+``make views`` of ``base_eco`` and ``compact_eco`` in the same run. The shift constraints leave ``scan_en`` free, so
+that its switching is timed, and the shift view SDC does the same. The derivative's outline, pins and floorplan are
+release 2.1's.
 
-Take the late means of the table below as the clock pins' insertion delays. Against release 2.0 (run ``r2s``),
+Take the late means of the tables below as the clock pins' insertion delays. Against release 2.0 (run ``r2s``),
 ``clk_core`` arrives 1.4 ps earlier at SS, 1.5 ps at TT and 1.5 ps at FF, and ``clk_cfg`` 1.9, 1.6 and 1.4 ps later.
+The derivative's arrivals are its own, in the second table.
 
 .. list-table:: Clock arrival at the registers of release 2.0 in run ``r22`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
@@ -641,23 +643,99 @@ Take the late means of the table below as the clock pins' insertion delays. Agai
      - 86.6
      - 90.7
 
+.. list-table:: Clock arrival at the registers of the compact derivative in run ``r22`` (ps), ``make clock-report`` on sign-off's extraction
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Late min
+     - Late mean
+     - Late max
+     - Skew
+     - Early min
+     - Early mean
+     - Early max
+   * - ``clk_core``
+     - SS
+     - 5,111
+     - 228.2
+     - 240.7
+     - 250.7
+     - 22.5
+     - 192.5
+     - 201.6
+     - 211.1
+   * - ``clk_cfg``
+     - SS
+     - 234
+     - 167.1
+     - 176.5
+     - 183.7
+     - 16.6
+     - 143.1
+     - 149.7
+     - 154.7
+   * - ``clk_core``
+     - TT
+     - 5,111
+     - 172.1
+     - 180.3
+     - 189.5
+     - 17.4
+     - 146.3
+     - 152.0
+     - 160.3
+   * - ``clk_cfg``
+     - TT
+     - 234
+     - 120.2
+     - 126.4
+     - 131.6
+     - 11.4
+     - 102.4
+     - 107.9
+     - 111.5
+   * - ``clk_core``
+     - FF
+     - 5,111
+     - 139.2
+     - 146.6
+     - 155.9
+     - 16.7
+     - 119.0
+     - 124.3
+     - 132.3
+   * - ``clk_cfg``
+     - FF
+     - 234
+     - 93.4
+     - 98.9
+     - 102.9
+     - 9.5
+     - 80.1
+     - 84.9
+     - 87.8
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.2 against release 2.0
+     - Release 2.2 against releases 2.0 and 2.1
    * - Ports, pins, pin order and outline
-     - Unchanged: ``make views`` held the abstract to release 1.2's listing (``make abstract-check``)
+     - Unchanged: ``make views`` held release 2.0's abstract to release 1.2's listing and the derivative's to its
+       own (``make abstract-check``)
    * - Configuration port
      - A request held high through a ``clk_cfg`` reset waits until ``cfg_req`` has been seen low, and the minimum of
        ``rst_cfg_n`` is longer (see "Resets")
    * - Scan chains
-     - 5,345 flops, one more in chain 8, which now has 234 flops and delivers its data true at ``scan_out[8]``
+     - 5,345 flops in both configurations, one more in chain 8, which now has 234 flops and delivers its data true
+       at ``scan_out[8]``
    * - Liberty models
-     - Characterized from the new layout; the read-back found every port of each model 2.6 to 4.4 ps more pessimistic
-       than flat timing
+     - Characterized from the new layouts; the read-back found every port of release 2.0's models 2.6 to 4.4 ps, and of
+       the derivative's 1.1 to 6.4 ps, more pessimistic than flat timing
    * - Masks
-     - Every mask, because the block is placed and routed again
+     - Every mask, because both blocks are placed and routed again
 
 Compact derivative (release 2.1)
 --------------------------------

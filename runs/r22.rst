@@ -7,11 +7,14 @@ and the shift constraints timing the switching of ``scan_en``. It is ``make sign
 SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``f5eec35`` with an empty ``build/``: from one synthesis it built
 release 2.0 (``base``, 8 threads) and the compact derivative (``compact``, 7 threads) side by side, each through its
 layout, sign-off's extraction and the timing ECO. Release 2.0 went on through the scan flush, sign-off with
-``--release``, and its views and reports. The derivative's ECO failed (below).
+``--release``, and its views and reports. The derivative's ECO failed, and the derivative was finished from the same
+routed layout by ``make signoff-layout`` at later commits (below).
 
 While the layouts were routed, the clone was moved forward to ``38ef7aa`` and then ``3c8827b``. Those commits change
 the tests, the documents, ``runs/signoff.csv`` and the sign-off configuration, and no input of a layout stage, so
-every stage database and view of release 2.0 is that of ``f5eec35``.
+every stage database and view of release 2.0 is that of ``f5eec35``. For the derivative's later ECOs it was moved on to
+``6f3297b`` and ``93a8204``, which change the ECO script and the derivative's ECO route mode; the derivative's
+databases up to its routed layout are those of ``f5eec35`` too.
 
 Stages
 ------
@@ -42,13 +45,13 @@ the databases and logs.
      - 12:28 (8)
    * - Timing ECO with its GDS
      - 12:57:47 (33)
-     - failed at 14:19 (111): 264 router markers after three routes
+     - failed at 14:19 (111): 264 router markers after three routes; see below for the ECO that passed
    * - Scan flush and sign-off
      - 13:25 (27)
-     - not reached
+     - 16:16 (16), after the third ECO (37, to 16:00:34)
    * - Views and reports
      - 13:40 (15)
-     - not reached
+     - 16:30:44 (14)
 
 Global routing ended with no overflow in either configuration (release 2.0 at 15.58% usage, the derivative at 18.46%),
 with setup at -21.6 ps (release 2.0) and -10.5 ps (derivative) on the router's estimates; the flow's repair at that
@@ -207,32 +210,111 @@ leaves it free``.
 Compact derivative
 ------------------
 
-The derivative's layout of release 2.2 is not signed off.
+The derivative's first ECO read no setup, hold or slew violation on sign-off's extraction, and 52 clock branches more
+than 5 ps from the ungated mean. It resized 120 clock cells and routed the 185 changed nets and the 1,637 more whose
+M1 or M2 guides overlap the changed cells. The router stopped once with DRT-1231 on a pin of
+``u_accumulator/tree_curvature[9]``, and the ECO dropped that net's wire and routed again. That route left 264
+markers, and the ECO's two further routes, each after dropping the wires of the 102 nets at the markers, left the same
+264, the router's passes taking no time on them. The ECO then stopped, as it must (``FLW-0923``), and ``make signoff``
+ended with the derivative's exit status 2 after 3 hours 22 minutes. The markers, by type: 115 rechecks, 90 end-of-line
+keep-outs, 27 spacing, 15 end-of-line spacing, 15 shorts and 2 cut spacing, on M2 to M4, most on the slice SRAMs'
+read-data nets and the window logic between the SRAM columns (x 20 to 35 um, y 70 to 100 um) and on single nets that
+the ECO touched. Release 2.0's ECO, with the same script, routed clean. The cause was not found.
 
-Its ECO read no setup, hold or slew violation on sign-off's extraction, and 52 clock branches more than 5 ps from the
-ungated mean. It resized 120 clock cells and routed the 185 changed nets and the 1,637 more whose M1 or M2 guides
-overlap the changed cells. The router stopped once with DRT-1231 on a pin of ``u_accumulator/tree_curvature[9]``, and
-the ECO dropped that net's wire and routed again. That route left 264 markers, and the ECO's two further routes, each
-after dropping the wires of the 102 nets at the markers, left the same 264, the router's passes taking no time on
-them. The ECO then stopped, as it must (``FLW-0923``), and ``make signoff`` ended with the derivative's exit status 2
-after 3 hours 22 minutes. The markers, by type: 115 rechecks, 90 end-of-line keep-outs, 27 spacing, 15 end-of-line
-spacing, 15 shorts and 2 cut spacing, on M2 to M4, most on the slice SRAMs' read-data nets and the window logic between
-the SRAM columns (x 20 to 35 um, y 70 to 100 um) and on single nets that the ECO touched. Release 2.0's ECO, with the
-same script, routed clean. The cause was not found.
-
-A trial then ran the same ECO routing every signal again (``ECO_ROUTE=all``, commit ``6f3297b``, 7 threads, in the same
-build). It made the same branch and hold repairs on the rebuilt grid (196 clock cells resized), routed all 64,585
-signal nets to 0 markers (12,005, 1,117, 608, 19, 1, 1, then 0 violations), and passed the scan flush. Sign-off with
-``--release`` gave ``SIGNOFF FAIL snowcap_mrf_compact (not signed off): 26 passed; failed: clocks, goals``:
+The derivative's sign-off ECO was then set to route every signal again (``ECO_ROUTE=all``, commit ``6f3297b``), and
+``make signoff-layout FLOW_VARIANT=compact NUM_CORES=7 SIGNOFF_FLAGS=--release`` ran again in the same build, from the
+same routed layout. That ECO routed all 64,585 signal nets to 0 markers (12,005, 1,117, 608, 19, 1, 1, then 0
+violations) and passed the scan flush, but sign-off gave ``SIGNOFF FAIL snowcap_mrf_compact (not signed off): 26
+passed; failed: clocks, goals``:
 
 ::
 
     fail slew/func/TT: 63.06 ps (at most 60), g_lane[0].u_lane/u_weight.linear_s18[21]$_DFF_P_/CLK; 25 of 5345 pins over
     fail clock_skew_ns: 0.043496 (at most 0.04)
 
-Every other check passed, with setup +2.04 ps and hold +5.76 ps, 58.019 mW of power (under the 58.17 mW bar) and
-1.536% of IR drop. The route of every signal also routes the clock nets again, and their slew and skew rose. A second
-ECO on that layout, routing the changed nets, found 244 clock pins over its 66 ps target at SS on six leaf buffers that
-have no larger size that fits, and was stopped. ``6f3297b``'s change was taken back, so ``make signoff`` runs both ECOs
-with ``ECO_ROUTE=touched`` as before. The compact derivative stays at release 2.1 (run ``r21``), which carries the
-configuration port's fault.
+Every other check passed, with setup +2.04 ps and hold +5.76 ps. The ECO had balanced the clock branches to an
+ungated mean of 172.8 ps, where the routed layout's is 239.9 ps, and had sized leaf buffers from BUFx8 to BUFx24 down
+to BUFx3 and BUFx4. Rebuilding the grid, which only ``ECO_ROUTE=all`` does, drops every annotated parasitic: on the
+routed layout a leaf net's wire capacitance fell from 6.579 fF to 0 after ``pdngen -ripup`` and ``pdngen``, and the
+worst setup slack read +84.90 ps in place of +13.85, until the SPEF was read again. Commit ``93a8204`` reads sign-off's
+extraction again after the grid is rebuilt.
+
+With that commit, ``make signoff-layout FLOW_VARIANT=compact NUM_CORES=7 SIGNOFF_FLAGS=--release`` ran a third time
+in the same build (15:23:52 on), from the same routed layout; every stage before the ECO was up to date. The ECO read
+the ungated mean of 239.9 ps, resized 120 clock cells as the first ECO had, put every gated branch within -4.6 to
++6.0 ps of that mean at SS, and routed all 65,781 signal nets again (12,088, 1,193, 725, 30, then 0 violations),
+ending at ``ECO: route round 0 leaves 0 router markers`` with its GDS at 16:00:34. The scan flush passed, and
+sign-off (to 16:16) gave:
+
+::
+
+    SIGNOFF PASS snowcap_mrf_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The report carries ``"release": true`` and lists nothing as not run; the goals passed 8 of 8 and the ``record``
+check 21 of 21.
+
+.. list-table:: The compact derivative in ``r22`` against ``r21`` (release 2.1); times in ps
+   :header-rows: 1
+
+   * - Figure
+     - ``r22``
+     - ``r21``
+     - Target
+   * - Starting utilization, free-row density at floorplan / placed / routed
+     - 65.60%, 64.8% / 65.0% / 67.6%
+     - 64.99%, 64.6% / 65.0% / 67.6%
+     - 65% within one point
+   * - Setup at SS / TT / FF (func)
+     - +6.47 / +234.0 / +281.8
+     - +15.48 / +204.6 / +260.6
+     - met
+   * - Hold at SS / TT / FF
+     - +29.7 / +17.3 / +8.41
+     - +29.1 / +16.6 / +8.65
+     - met
+   * - Setup in the shift mode at SS
+     - +4,987.9
+     - not timed
+     - met
+   * - ``clk_core`` mean insertion and skew (sign-off)
+     - 221.2, 20.5
+     - 220.1, 25.9
+     - 260 and 40 at most
+   * - Clock pin slew at TT, port skew (sign-off)
+     - 38.1, 10.8
+     - 35.4, 12.0
+     - 60 at most
+   * - Power at the workload (clock group)
+     - 58.167 mW (2.894 mW)
+     - 58.165 mW (2.875 mW)
+     - 58.17 mW at most
+   * - SLVT share
+     - 22.0% of 67,212 cells
+     - 22.4% of 67,138
+     - 25% at most
+   * - Static IR drop
+     - 1.541% (estimate)
+     - 1.555% (estimate)
+     - 3% at most
+   * - Wire, router violations (sign-off / ECO router), DRC markers
+     - 253,811 um, 0 / 0, 0
+     - 254,726 um, 0 / 0, 0
+     - clean
+   * - Coverage, mutants
+     - 100% / 98.3%; 90.0% and 95.0%
+     - 100% / 98.3%; 93.3% and 95.0%
+     - 90%; 85% and 70%
+
+The derivative's power is 0.003 mW under its bar (an estimate on typical SRAM views), and its setup at SS +6.47 ps.
+Its views and reports followed (to 16:30:44): the views were read back 7 of 7, every Liberty port 1.1 to 6.4 ps more
+pessimistic than flat timing, and the abstract equal to the derivative's own listing and to release 1.2's pin names,
+sides, order and layers. The clock report at SS gives ``clk_core`` a mean late arrival of 240.7 ps with 22.5 ps of
+skew (17.4 and 16.7 at TT and FF), every branch within +6.2, +5.5 and +5.8 ps of the ungated mean, and SRAM clocks
+-4.3 to +7.4 ps from the register mean. The flow added 1,970 hold buffers (SRAM 657, scan 491, ports 652, functional
+170), against the derivative's bar of 2,202. The latency was 59 cycles on each of 1,024 indices, and the 20 lane stages
+lay at 6.5 to 65.2 ps of slack. ``make signoff-layout`` of the derivative took 1 hour 7 minutes from its routed layout,
+with a peak of 21.2 GB.
+
+``make signoff`` of both configurations from an empty ``build/`` at ``93a8204`` was not run. This run shows it only in
+parts: every stage to the routed layouts in the first run, and the derivative's ECO, sign-off and views from that
+routed layout with the later commit.

@@ -337,14 +337,15 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 64,034 (67,330 placed)
      - 174.7 x 115.0 um core, 58.0%
    * - ``r22`` (compact derivative)
-     - ``f5eec35``, the same run; then its ECO routing every signal again at ``6f3297b``
-     - the ECO failed with 264 router markers; the trial ECO's layout failed sign-off on clock pin slew and skew
-     - +2.04 (trial ECO)
+     - ``f5eec35``, the same run, to the routed layout; its ECO, which left 264 router markers, was replaced by one
+       that routes every signal again (``93a8204``)
+     - GDS, whole sign-off run, views and reports; the release run
+     - +6.47
      - 0
-     - +5.76
+     - +8.41
      - none
-     - 0 (trial ECO)
-     - 64,034 (67,236 placed)
+     - 0
+     - 64,034 (67,212 placed)
      - 161.8 x 106.4 um core, 67.6%
    * - ``fast_rtl20``
      - ``153d911``'s RTL (20 lane stages) with the 1.25 GHz grade's constraints and flow settings, at 800 ps

@@ -12,9 +12,8 @@ west, the weight SRAM on the east, the lane in green, the window and slice logic
 in purple. The white strips in front of the SRAM pins were kept free of logic by placement blockages.
 [runs/r2s.rst](runs/r2s.rst) draws the clock tree of the same floorplan over the placement.
 
-**Status: release 2.2 signs off release 2.0 again with the configuration port's fix; its compact derivative is not
-signed off yet.** Release 2.2
-mends three faults of releases 2.0 and 2.1: a request held high through a reset of `clk_cfg` was taken again after the
+**Status: release 2.2 signs off release 2.0 and the compact derivative again with the configuration port's fix, with
+nothing of either open.** Release 2.2 mends three faults of releases 2.0 and 2.1: a request held high through a reset of `clk_cfg` was taken again after the
 release, from cleared staging registers; the loader's tag age assertion fired in scan shift and at time 0; and no
 sign-off mode timed the switching of `scan_en`. Run `r22` ([runs/r22.rst](runs/r22.rst)) is `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` on a clean clone of `f5eec35` with an empty `build/`: from one synthesis it built both
@@ -22,10 +21,12 @@ configurations side by side, release 2.0 on 8 threads and the derivative on 7. R
 `crossings` on one path that the shift mode now times (`rst_core_n` into the clk_cfg synchronizer of `CFG_STATUS`).
 With its entry added (commit `3c8827b`), sign-off of the same layout gave `SIGNOFF PASS snowcap_mrf: 28 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults` with `--release` and nothing of release 2.0 pending, and
-its views were built and read back. The derivative's timing ECO left 264 router markers that three routes did not
-clear, so its layout of release 2.2 was not signed off; a trial ECO that routed every signal again cleared them but
-left 25 clock pins at 63.06 ps of slew at TT (at most 60) and 43.5 ps of `clk_core` skew (at most 40), and the
-derivative stays at release 2.1 until a fix is found. The clone had no locked copy beside it, so its `lock` check had nothing
+its views were built and read back. The derivative's timing ECO, routing only the changed nets, left 264 router
+markers that three routes did not clear. Its ECO now routes every signal again, after reading sign-off's extraction
+again once the grid is rebuilt (commit `93a8204`); `make signoff-layout FLOW_VARIANT=compact NUM_CORES=7
+SIGNOFF_FLAGS=--release` in the same build, from the same routed layout, then gave `SIGNOFF PASS snowcap_mrf_compact:
+28 passed` (same not-applicable checks), and its views were built and read back. One `make signoff` of both from an
+empty `build/` at `93a8204` has not been run. The clone had no locked copy beside it, so its `lock` check had nothing
 to compare; `signoff lock` in the project's checkout passed with the same locked files.
 
 Release 2.0 is commit `aad048c` (run `r2s`, [runs/r2s.rst](runs/r2s.rst)) and release 2.1, which added the compact
@@ -49,11 +50,11 @@ The grade shares the configuration port and the loader with release 2.0, so it h
 trial layout was built before them. CI holds release 2.0's synthesized netlist and both 1.125 GHz configurations'
 floorplan and placed databases to run `r22`'s, byte for byte.
 
-![Routed layout of the compact derivative](runs/compact_c2_final.png)
+![Routed layout of the compact derivative](runs/r22_compact_eco.png)
 
-The picture shows the compact derivative's routed layout after the ECO, drawn in run `r21` (`compact_eco`) and byte for
-byte the picture of run `compact_c2`, whose name it keeps: the slice SRAMs as a 2 x 2 block on the west with their pin
-edges facing a 26 um spine between the columns, and the weight SRAM on the east, in the same colours.
+The picture shows the compact derivative's routed layout after the ECO in run `r22` (`compact_eco`): the slice SRAMs
+as a 2 x 2 block on the west with their pin edges facing a 26 um spine between the columns, and the weight SRAM on the
+east, in the same colours.
 
 ## Targets and measured results
 
@@ -93,40 +94,37 @@ run `r2s`'s, the layout of release 2.0 before the configuration port's fix.
 | Electrical rules, LVS, locked limits | pass (locked files compared by `signoff lock` in the checkout) | pass | sign-off |
 | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 7 of 7; every Liberty port 2.6 to 4.4 ps more pessimistic than flat timing | built and read back, 7 of 7 | `make views` |
 
-`signoff/pending` holds no row of release 2.0. `runs/signoff.csv` holds the figures that run `r2a` recorded
+`signoff/pending` holds no row of release 2.0 or of the derivative. `runs/signoff.csv` holds the figures that run `r2a` recorded
 (`--record`), with the four figures of the constraint checks renewed on `r22`'s routed layout; `r22`'s `record` check
 held its figures within 2% of them.
 
 ## Targets of the compact derivative
 
-Figures of release 2.1, run `r21` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco` at `1bea7f0`, and
-`make reports` in the same run), with release 2.0's from run `r2s` beside them; `r21`'s release 2.0 figures are the
-same. Release 2.1's derivative carries the configuration port's fault, and its release 2.2 layout is not signed off
-([runs/r22.rst](runs/r22.rst), "Compact derivative"). Times are in
-ps; clock figures are the project's clock report on sign-off's extraction, with sign-off's own figures in brackets.
+Figures of release 2.2, run `r22` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco`, routed at
+`f5eec35` and finished by the ECO of `93a8204`, and `make reports` in the same run), with release 2.0's from the same
+run beside them. Times are in ps; clock figures are the project's clock report on sign-off's extraction, with
+sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst) sets them beside release 2.1's (run `r21`).
 
-| Target | Compact derivative (`r21`) | Release 2.0 (`r2s`) |
+| Target | Compact derivative (`r22`) | Release 2.0 (`r22`) |
 |---|---|---|
 | Die at most 18,500 um2, aspect 1.49 to 1.51 | 166.104 x 110.700 um, 18,387.7 um2, 1.5005 | 179.010 x 119.340 um, 21,363.1 um2 |
-| Starting utilization 65% within one point; free-row density | 64.99%; 64.6% at the floorplan, 65.0% placed, 67.6% routed | 55.67%; 52.5%, 52.8%, 55.0% |
-| Setup and hold at SS, TT and FF | setup +15.48 / +204.6 / +260.6, hold +29.1 / +16.6 / +8.65 | +13.36 / +235.4 / +280.7, +26.8 / +17.8 / +8.26 |
-| `clk_core` mean insertion at most 260 at SS | 239.3 (220.1) | 239.0 (219.6) |
-| `clk_core` skew at most 40, 30, 25 at SS, TT, FF | 27.2, 20.9, 19.4 (25.9) | 24.4, 19.3, 17.4 (23.0) |
-| Each branch within 10 of the ungated mean | -5.9 to +7.4, -3.9 to +5.6, -5.6 to +4.9 | +7.6, -5.0, -7.0 |
-| Hold buffers added by the flow, at most 2,202 | 2,063 (SRAM 598, scan 499, ports 725, functional 241) | 1,937 |
-| Power at most 58.17 mW, clock group reported | 58.165 mW, clock group 2.875 mW (estimate) | 58.17 mW, 2.87 mW |
-| Port budgets, slew, capacitance, fanout | met; port skew 12.0, clock pin slew 35.4 at TT | met; 10.5, 35.1 |
-| SLVT at most 25% | 22.4% | 22.8% |
-| Static IR drop at most 3% | 1.555% (estimate) | 1.406% (estimate) |
-| Latency, throughput, stage balance | 59 cycles on each of 1,024 indices, 26.00 cycles a voxel, 20 of 20 stages at 15.5 to 73.7 | 59, 26.00, 20 of 20 |
-| Routing | no global-routing overflow; sign-off 0 router violations and 0 DRC markers in the windows that its deck samples; the ECO's router 0 markers | the same, DRC in 44 windows |
-| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, all read back; Liberty 2.9 to 4.2 more pessimistic than flat; pins in release 1.2's names, sides, order and layers | 7 of 7, 3.0 to 4.1 |
-| SIGNOFF PASS with `--release` on both configurations in one run | `SIGNOFF PASS snowcap_mrf_compact: 28 passed` in `r21` | `SIGNOFF PASS snowcap_mrf: 28 passed` in `r21` (and alone in `r2s`) |
-| `make signoff` of both side by side within about 4.5 hours | 3 hours 44 minutes; peak memory 43.8 GB of 47 GB, in the two ECO routes | 3 hours 46 minutes alone in `r2s` |
+| Starting utilization 65% within one point; free-row density | 65.60%; 64.8% at the floorplan, 65.0% placed, 67.6% routed | 56.21%; 52.7%, 52.9%, 55.1% |
+| Setup and hold at SS, TT and FF | setup +6.47 / +234.0 / +281.8, hold +29.7 / +17.3 / +8.41 | +13.98 / +225.9 / +276.3, +30.9 / +19.0 / +8.14 |
+| `clk_core` mean insertion at most 260 at SS | 240.7 (221.2) | 237.6 (218.2) |
+| `clk_core` skew at most 40, 30, 25 at SS, TT, FF | 22.5, 17.4, 16.7 (20.5) | 28.7, 20.0, 15.8 (24.8) |
+| Each branch within 10 of the ungated mean | +6.2, +5.5, +5.8 | +5.1, +5.0, +5.7 |
+| Hold buffers added by the flow, at most 2,202 | 1,970 (SRAM 657, scan 491, ports 652, functional 170) | 1,894 |
+| Power at most 58.17 mW, clock group reported | 58.167 mW, clock group 2.894 mW (estimate) | 58.224 mW, 2.926 mW |
+| Port budgets, slew, capacitance, fanout | met; port skew 10.8, clock pin slew 38.1 at TT | met; 12.6, 35.7 |
+| SLVT at most 25% | 22.0% | 22.3% |
+| Static IR drop at most 3% | 1.541% (estimate) | 1.909% (estimate) |
+| Latency, throughput, stage balance | 59 cycles on each of 1,024 indices, 26.00 cycles a voxel, 20 of 20 stages at 6.5 to 65.2 | 59, 26.00, 20 of 20 at 14.0 to 63.8 |
+| Routing | no global-routing overflow; sign-off 0 router violations and 0 DRC markers in the windows that its deck samples; the ECO's router 0 markers after routing every signal again | the same, the ECO routing the changed nets |
+| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, all read back; Liberty 1.1 to 6.4 more pessimistic than flat; outline and pins equal to its own listing, in release 1.2's names, sides, order and layers | 7 of 7, 2.6 to 4.4 |
+| SIGNOFF PASS with `--release` on both configurations | `SIGNOFF PASS snowcap_mrf_compact: 28 passed` | `SIGNOFF PASS snowcap_mrf: 28 passed` |
+| `make signoff` of both side by side within about 4.5 hours | not met in one run: `make signoff` took 3 hours 22 minutes and stopped at the derivative's ECO; with the ECO of `93a8204`, the derivative's ECO, sign-off and views took 1 hour 7 minutes from its routed layout | release 2.0 in about 2 hours 45 minutes of it |
 
-The derivative's SRAM clock of slice SRAM 3 arrives 2.7 ps before the register mean at SS, outside the design value of
-0 to 15 ps late; it helps hold into that SRAM and costs setup only on its inputs. Its power is 0.005 mW under the bar,
-on typical SRAM views (an estimate).
+The derivative's power is 0.003 mW under the bar, on typical SRAM views (an estimate).
 
 ## Targets of the 1.25 GHz grade
 
@@ -226,7 +224,7 @@ doc/integration.rst, "Release 2.0".
 | `make clock-report-tree` | The clock report of the tree stage (`4_1_cts.odb`) at SS, TT and FF on placement estimates (`build/reports/FLOW_VARIANT/clock_tree_*.txt`) |
 | `make extract` | Sign-off's extraction of the routed layout at each corner (`build/signoff/extract`, the derivative's in `build/signoff/compact/extract`) |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `base_eco`. It passes the layout on unchanged when the extraction that `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name shows no violation; otherwise it sizes again the clock branches more than 5 ps off the ungated mean at SS, buffers scan outputs, splits slew nets, upsizes clock drivers over 66 ps at SS, repairs setup and hold to the ECO's margins, and routes again either every signal (`ECO_ROUTE=all`) or the changed nets (`ECO_ROUTE=touched`) |
-| `make signoff` | Everything from a clean checkout, for release 2.0 (`base`, on `NUM_CORES`) and the compact derivative (`compact`, on `COMPACT_CORES`, default 7) side by side from one synthesis, each with its log in `build/logs`: GDS, extraction, the timing ECO (`base_eco`, `compact_eco`), the scan shift test and every sign-off check in both modes on that layout, then its views and reports (`make signoff-layout` runs one configuration) |
+| `make signoff` | Everything from a clean checkout, for release 2.0 (`base`, on `NUM_CORES`) and the compact derivative (`compact`, on `COMPACT_CORES`, default 7) side by side from one synthesis, each with its log in `build/logs`: GDS, extraction, the timing ECO (`base_eco`, routing the changed nets again, and `compact_eco`, routing every signal again), the scan shift test and every sign-off check in both modes on that layout, then its views and reports (`make signoff-layout` runs one configuration) |
 | `make views` | The hand-off views of the layout that `LAYOUT` names in `build/views/LAYOUT/`, on sign-off's extraction (`PARASITICS`, default `build/signoff/full/parasitics`): early and late Liberty models and the SDC of each mode at SS and FF, the abstract LEF (held to release 1.2's pins and outline by `make abstract-check`, and the derivative's to release 1.2's pin names, directions, layers, sides and order), GDS, netlist and SPEF, each read back, with every port of each model timed against the netlist |
 | `make reports` | Stage balance and result latency into `build/views/LAYOUT/`; clock reports of the routed layout and of the tree stage, hold buffers, power groups and worst paths into `build/reports/LAYOUT/` |
 | `make hold-report` | The hold buffers of `LAYOUT` by class (SRAM inputs, scan shift, input ports, functional) and by the first stage database that holds them, read from the stage databases of `FLOW_VARIANT` and the ECO variants in `HOLD_ECO` (`build/reports/LAYOUT/hold_buffers.txt`) |
