@@ -299,7 +299,7 @@ their minimum length before the functional mode, as at power-up.
 Each scan flop passes its data to the next from its inverted output. A chain with an odd number of flops therefore
 delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains of release 2.0 and the compact derivative in run ``r22`` (release 2.2)
+.. list-table:: Scan chains of release 2.0 and the compact derivative in run ``r22s`` (release 2.2)
    :header-rows: 1
 
    * - Chains
@@ -558,10 +558,9 @@ Release 2.2
 
 Release 2.2 builds release 2.0 and the compact derivative again from the RTL with the configuration port's fix: a
 request that ``cfg_req`` holds high through a reset of ``clk_cfg`` is no longer taken again after the release, and is
-neither executed nor acknowledged (see :doc:`interface`, "Clocks and resets"). Both layouts come from run ``r22``
-(``make signoff`` on a clean clone of ``f5eec35``; release 2.0 signed off at the release bars with the configuration of
-``3c8827b``, the derivative finished by the ECO of ``93a8204`` and signed off the same way), and their views from
-``make views`` of ``base_eco`` and ``compact_eco`` in the same run. The shift constraints leave ``scan_en`` free, so
+neither executed nor acknowledged (see :doc:`interface`, "Clocks and resets"). Both layouts come from run ``r22s``
+(``make signoff`` with ``--release`` on a clean clone of ``2d5102f``, in which both configurations signed off), and
+their views from ``make views`` of ``base_eco`` and ``compact_eco`` in the same run. The shift constraints leave ``scan_en`` free, so
 that its switching is timed, and the shift view SDC does the same. The derivative's outline, pins and floorplan are
 release 2.1's.
 
@@ -569,7 +568,7 @@ Take the late means of the tables below as the clock pins' insertion delays. Aga
 ``clk_core`` arrives 1.4 ps earlier at SS, 1.5 ps at TT and 1.5 ps at FF, and ``clk_cfg`` 1.9, 1.6 and 1.4 ps later.
 The derivative's arrivals are its own, in the second table.
 
-.. list-table:: Clock arrival at the registers of release 2.0 in run ``r22`` (ps), ``make clock-report`` on sign-off's extraction
+.. list-table:: Clock arrival at the registers of release 2.0 in run ``r22s`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
 
    * - Clock
@@ -643,7 +642,7 @@ The derivative's arrivals are its own, in the second table.
      - 86.6
      - 90.7
 
-.. list-table:: Clock arrival at the registers of the compact derivative in run ``r22`` (ps), ``make clock-report`` on sign-off's extraction
+.. list-table:: Clock arrival at the registers of the compact derivative in run ``r22s`` (ps), ``make clock-report`` on sign-off's extraction
    :header-rows: 1
 
    * - Clock

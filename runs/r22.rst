@@ -315,6 +315,7 @@ skew (17.4 and 16.7 at TT and FF), every branch within +6.2, +5.5 and +5.8 ps of
 lay at 6.5 to 65.2 ps of slack. ``make signoff-layout`` of the derivative took 1 hour 7 minutes from its routed layout,
 with a peak of 21.2 GB.
 
-``make signoff`` of both configurations from an empty ``build/`` at ``93a8204`` was not run. This run shows it only in
-parts: every stage to the routed layouts in the first run, and the derivative's ECO, sign-off and views from that
-routed layout with the later commit.
+This run shows ``make signoff`` of both configurations only in parts: every stage to the routed layouts in the
+first run, and the derivative's ECO, sign-off and views from that routed layout with the later commit. Run ``r22s``
+(:doc:`r22s`) is one ``make signoff`` of both from an empty ``build/``, at ``2d5102f``; it signed off both and gave the
+same figures.

@@ -347,6 +347,27 @@ parasitics, with hold the worst of SS, TT and FF, and area is the utilization of
      - 0
      - 64,034 (67,212 placed)
      - 161.8 x 106.4 um core, 67.6%
+   * - ``r22s`` (release 2.0)
+     - ``2d5102f``, one ``make signoff`` of both configurations on a clean clone; the release run of release 2.2, the
+       same figures as ``r22``
+     - GDS, whole sign-off run, views and reports; the release run
+     - +13.98
+     - 0
+     - +8.14
+     - none
+     - 0
+     - 64,034 (67,330 placed)
+     - 174.7 x 115.0 um core, 58.0%
+   * - ``r22s`` (compact derivative)
+     - ``2d5102f``, the same run; the same figures as ``r22``'s third ECO
+     - GDS, whole sign-off run, views and reports; the release run
+     - +6.47
+     - 0
+     - +8.41
+     - none
+     - 0
+     - 64,034 (67,212 placed)
+     - 161.8 x 106.4 um core, 67.6%
    * - ``fast_rtl20``
      - ``153d911``'s RTL (20 lane stages) with the 1.25 GHz grade's constraints and flow settings, at 800 ps
      - the tree stage with its repair
@@ -402,3 +423,4 @@ Records:
    fast_rtl20
    fast_t1
    r22
+   r22s

@@ -5,29 +5,28 @@ q-GGMRF potential, influence and curvature sums over the voxel's 26 neighbours (
 each term weighted by a programmed neighbour weight. It is one flat ASAP7 hard macro with four 256 x 64 slice SRAMs and
 one 128 x 64 weight SRAM, timed at 889 ps (1.125 GHz) at SS.
 
-![Routed layout](runs/r22_base_eco.png)
+![Routed layout](runs/r22s_base_eco.png)
 
-The picture shows release 2.0's routed layout after the timing ECO in release 2.2 (run `r22`): slice SRAMs on the
+The picture shows release 2.0's routed layout after the timing ECO in release 2.2 (run `r22s`): slice SRAMs on the
 west, the weight SRAM on the east, the lane in green, the window and slice logic in orange and the configuration unit
 in purple. The white strips in front of the SRAM pins were kept free of logic by placement blockages.
 [runs/r2s.rst](runs/r2s.rst) draws the clock tree of the same floorplan over the placement.
 
-**Status: release 2.2 signs off release 2.0 and the compact derivative again with the configuration port's fix, with
-nothing of either open.** Release 2.2 mends three faults of releases 2.0 and 2.1: a request held high through a reset of `clk_cfg` was taken again after the
-release, from cleared staging registers; the loader's tag age assertion fired in scan shift and at time 0; and no
-sign-off mode timed the switching of `scan_en`. Run `r22` ([runs/r22.rst](runs/r22.rst)) is `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` on a clean clone of `f5eec35` with an empty `build/`: from one synthesis it built both
-configurations side by side, release 2.0 on 8 threads and the derivative on 7. Release 2.0's first sign-off failed
-`crossings` on one path that the shift mode now times (`rst_core_n` into the clk_cfg synchronizer of `CFG_STATUS`).
-With its entry added (commit `3c8827b`), sign-off of the same layout gave `SIGNOFF PASS snowcap_mrf: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults` with `--release` and nothing of release 2.0 pending, and
-its views were built and read back. The derivative's timing ECO, routing only the changed nets, left 264 router
-markers that three routes did not clear. Its ECO now routes every signal again, after reading sign-off's extraction
-again once the grid is rebuilt (commit `93a8204`); `make signoff-layout FLOW_VARIANT=compact NUM_CORES=7
-SIGNOFF_FLAGS=--release` in the same build, from the same routed layout, then gave `SIGNOFF PASS snowcap_mrf_compact:
-28 passed` (same not-applicable checks), and its views were built and read back. One `make signoff` of both from an
-empty `build/` at `93a8204` has not been run. The clone had no locked copy beside it, so its `lock` check had nothing
-to compare; `signoff lock` in the project's checkout passed with the same locked files.
+**Status: release 2.2 is signed off. One `make signoff` (run `r22s`) gave `SIGNOFF PASS` with `--release` for
+release 2.0 and for the compact derivative, both with the configuration port's fix, and nothing of either is open.**
+Release 2.2 is commit `2d5102f`. It mends three faults of releases 2.0 and 2.1:
+
+- a request held high through a reset of `clk_cfg` was taken again after the release, from cleared staging registers;
+- the loader's tag age assertion fired in scan shift and at time 0;
+- no sign-off mode timed the switching of `scan_en`.
+
+Run `r22s` ([runs/r22s.rst](runs/r22s.rst)) is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of
+`2d5102f` with an empty `build/`, in a folder where sign-off's `lock` check finds the locked files to compare. From
+one synthesis it built both configurations side by side, release 2.0 on 8 threads and the derivative on 7, each
+through GDS, the timing ECO, the scan flush, sign-off, and its views and reports, in 1 hour 53 minutes with exit
+status 0. Sign-off gave `SIGNOFF PASS snowcap_mrf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` and `SIGNOFF PASS snowcap_mrf_compact: 29 passed` (the same checks not applicable), `lock` included, and the
+views of both were built and read back. `signoff/pending` holds no row of either configuration.
 
 Release 2.0 is commit `aad048c` (run `r2s`, [runs/r2s.rst](runs/r2s.rst)) and release 2.1, which added the compact
 derivative, is commit `1bea7f0` (run `r21`, [runs/r21.rst](runs/r21.rst)). Both carry the configuration port's fault.
@@ -48,23 +47,24 @@ coverage, mutants, gatesim`, all four on the locked bench's `reset_cfg` fault, w
 locked testbench (below), so sign-off's bench, coverage and mutant checks of the grade stand open in `signoff/pending`.
 The grade shares the configuration port and the loader with release 2.0, so it has their fixes in its RTL, but its
 trial layout was built before them. CI holds release 2.0's synthesized netlist and both 1.125 GHz configurations'
-floorplan and placed databases to run `r22`'s, byte for byte.
+floorplan and placed databases to run `r22s`'s, byte for byte.
 
-![Routed layout of the compact derivative](runs/r22_compact_eco.png)
+![Routed layout of the compact derivative](runs/r22s_compact_eco.png)
 
-The picture shows the compact derivative's routed layout after the ECO in run `r22` (`compact_eco`): the slice SRAMs
+The picture shows the compact derivative's routed layout after the ECO in run `r22s` (`compact_eco`): the slice SRAMs
 as a 2 x 2 block on the west with their pin edges facing a 26 um spine between the columns, and the weight SRAM on the
 east, in the same colours.
 
 ## Targets and measured results
 
-Release 2.0's figures are those of release 2.2, run `r22` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco`, built
-at `f5eec35` and signed off with the configuration of `3c8827b`, and `make reports` in the same run); release 1.2's
+Release 2.0's figures are those of release 2.2, run `r22s` (sign-off of `signoff/snowcap_mrf.toml` on `base_eco`,
+built and signed off at `2d5102f`, and `make reports` in the same run); release 1.2's
 are from run `full7` at `2c4ca40`. The clock figures are the project's clock report (`make clock-report`) on sign-off's
-extraction with the 5% derate, with sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst) sets them beside
-run `r2s`'s, the layout of release 2.0 before the configuration port's fix.
+extraction with the 5% derate, with sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst), whose layout
+`r22s` built again to the same figures, sets them beside run `r2s`'s, the layout of release 2.0 before the
+configuration port's fix.
 
-| Target (specification) | Release 2.0 (`r22`) | Release 1.2 (`full7`) | Source |
+| Target (specification) | Release 2.0 (`r22s`) | Release 1.2 (`full7`) | Source |
 |---|---|---|---|
 | Function bit-exact with the reference model | 12 of 12 bench runs pass, `test=jumps` included, on the RTL and on the synthesized and routed netlists; `test=tag_age` passes in `make gate-checks` | 12 of 12 on the patched copy | sign-off; `make gate-checks` |
 | Tag age at most 1,023 (loader assertion) | highest 1,023 (`test=tag_age`), 1,016 (`test=jumps`); the assertion fails release 1.1's loader | no run near the bound | `make gate-checks`, `make tag-age-fault` |
@@ -91,21 +91,21 @@ run `r2s`'s, the layout of release 2.0 before the configuration port's fix.
 | Coverage 90% of lines and branches | 100% of lines, 98.3% of branches | the same | sign-off |
 | Mutants: 85% overall, 70% in control | 90.0% (27 of 30) and 95.0% (19 of 20), survivors 15, 25, 30 and 97 (15, the held-open exp2 gate, set aside in some draws and counted in this one) | 93.3% (28 of 30) and 95.0% in `full7`'s draw | sign-off |
 | Scan: nine chains, shift at 100 MHz | 5,345 flops in 9 chains, ordered by clock leaf, all flushed and read back; the RTL shifts with every assertion on (`make reset-scan`) | the same, in location order | `make scan-flush` |
-| Electrical rules, LVS, locked limits | pass (locked files compared by `signoff lock` in the checkout) | pass | sign-off |
+| Electrical rules, LVS, locked limits | pass, the `lock` check comparing the locked files in the run | pass | sign-off |
 | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 7 of 7; every Liberty port 2.6 to 4.4 ps more pessimistic than flat timing | built and read back, 7 of 7 | `make views` |
 
 `signoff/pending` holds no row of release 2.0 or of the derivative. `runs/signoff.csv` holds the figures that run `r2a` recorded
-(`--record`), with the four figures of the constraint checks renewed on `r22`'s routed layout; `r22`'s `record` check
-held its figures within 2% of them.
+(`--record`), with the four figures of the constraint checks renewed on run `r22`'s routed layout, which `r22s` built
+again; `r22s`'s `record` check held its figures within 2% of them in both configurations.
 
 ## Targets of the compact derivative
 
-Figures of release 2.2, run `r22` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco`, routed at
-`f5eec35` and finished by the ECO of `93a8204`, and `make reports` in the same run), with release 2.0's from the same
-run beside them. Times are in ps; clock figures are the project's clock report on sign-off's extraction, with
-sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst) sets them beside release 2.1's (run `r21`).
+Figures of release 2.2, run `r22s` (sign-off of `signoff/snowcap_mrf_compact.toml` on `compact_eco`, built and
+signed off at `2d5102f`, and `make reports` in the same run), with release 2.0's from the same run beside them. Times
+are in ps; clock figures are the project's clock report on sign-off's extraction, with sign-off's own figures in
+brackets. [runs/r22.rst](runs/r22.rst) sets them beside release 2.1's (run `r21`).
 
-| Target | Compact derivative (`r22`) | Release 2.0 (`r22`) |
+| Target | Compact derivative (`r22s`) | Release 2.0 (`r22s`) |
 |---|---|---|
 | Die at most 18,500 um2, aspect 1.49 to 1.51 | 166.104 x 110.700 um, 18,387.7 um2, 1.5005 | 179.010 x 119.340 um, 21,363.1 um2 |
 | Starting utilization 65% within one point; free-row density | 65.60%; 64.8% at the floorplan, 65.0% placed, 67.6% routed | 56.21%; 52.7%, 52.9%, 55.1% |
@@ -121,8 +121,8 @@ sign-off's own figures in brackets. [runs/r22.rst](runs/r22.rst) sets them besid
 | Latency, throughput, stage balance | 59 cycles on each of 1,024 indices, 26.00 cycles a voxel, 20 of 20 stages at 6.5 to 65.2 | 59, 26.00, 20 of 20 at 14.0 to 63.8 |
 | Routing | no global-routing overflow; sign-off 0 router violations and 0 DRC markers in the windows that its deck samples; the ECO's router 0 markers after routing every signal again | the same, the ECO routing the changed nets |
 | Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, all read back; Liberty 1.1 to 6.4 more pessimistic than flat; outline and pins equal to its own listing, in release 1.2's names, sides, order and layers | 7 of 7, 2.6 to 4.4 |
-| SIGNOFF PASS with `--release` on both configurations | `SIGNOFF PASS snowcap_mrf_compact: 28 passed` | `SIGNOFF PASS snowcap_mrf: 28 passed` |
-| `make signoff` of both side by side within about 4.5 hours | not met in one run: `make signoff` took 3 hours 22 minutes and stopped at the derivative's ECO; with the ECO of `93a8204`, the derivative's ECO, sign-off and views took 1 hour 7 minutes from its routed layout | release 2.0 in about 2 hours 45 minutes of it |
+| SIGNOFF PASS with `--release` on both configurations | `SIGNOFF PASS snowcap_mrf_compact: 29 passed` | `SIGNOFF PASS snowcap_mrf: 29 passed` |
+| `make signoff` of both side by side within about 4.5 hours | met: 1 hour 53 minutes from a clean clone, synthesis included; the derivative ended at 19:12:24, after 1 hour 51 minutes on 7 threads | release 2.0 ended at 18:59:55, after 1 hour 39 minutes on 8 threads |
 
 The derivative's power is 0.003 mW under the bar, on typical SRAM views (an estimate).
 
@@ -180,8 +180,8 @@ doc/integration.rst, "Release 2.0".
 - Power comes from a workload run without cell delays, so glitch power is left out.
 - LVS: the kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device;
   the SRAMs are black boxes taken as their LEF pins. DRC ran the kit's deck on 44 of the die's 216 windows, with the
-  SRAMs as black boxes, and does not judge 21,048 markers in 17 rules that stock blocks break too. The kit has no
-  antenna rules.
+  SRAMs as black boxes, and does not judge 21,414 markers (18,933 on the derivative) in 17 rules that stock blocks
+  break too. The kit has no antenna rules.
 - The equivalence and RTL checks compare the netlists with `scan_en = 0` and leave the scan outputs out; `make
   scan-flush` tests the chains. Some compare points of the RTL check rest on random cycles, not a proof.
 - The Liberty models carry a margin of 3.5 ps on every arc for the RC line from each clock pin to its first buffers,
@@ -189,25 +189,27 @@ doc/integration.rst, "Release 2.0".
   constraints (doc/integration.rst, [runs/liberty.rst](runs/liberty.rst)).
 - Three mutants survive, and a fourth, the held-open exp2 gate, is set aside by rule in some draws, each with its reason
   in doc/verification.rst.
-- The timing ECO changed the layout of run `r2s` (165 clock cells resized for branch balance, 3 slew buffers, 2 hold
-  buffers, 248 nets changed) and routed again those nets and 2,062 more whose M1 or M2 guides overlap the changed
-  cells, in 47 minutes with its GDS. It reads the router's own report after each route and fails on any marker left;
-  `r2s` left none. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing, not to the rule's,
-  so only the router's report judges the double spacing of the clock nets on M4 to M7.
+- In run `r22s` the timing ECO of release 2.0 resized 90 clock cells for branch balance and routed again the 137
+  changed nets and 1,104 more whose M1 or M2 guides overlap the changed cells, in 20 minutes with its GDS; the
+  derivative's resized 120 clock cells and routed every signal net again, in 31 minutes. The ECO reads the router's
+  own report after each route and fails on any marker left; neither left one. Routing only the changed nets of the
+  derivative left 264 markers in run `r22` (runs/r22.rst), whose cause was not found. Sign-off's routing check holds
+  nets with a non-default rule to the LEF's spacing, not to the rule's, so only the router's report judges the double
+  spacing of the clock nets on M4 to M7.
 - The tree stage balances on placement estimates with every clock wire on M2 and M3, which is right for the leaves and
   pessimistic for the upper levels; the ECO finishes the balance at SS only, on sign-off's extraction, and TT and FF
   follow from the clock report.
-- Sign-off's DRC deck runs on 44 of the die's 216 windows, and `r2s`'s layout was checked in one draw. Tree trial
+- Sign-off's DRC deck runs on 44 of the die's 216 windows, and each layout of `r22s` was checked in one draw. Tree trial
   `r2d`, with the same tree settings and the same slacks after the tree's repair, routed on 4 threads, found no marker
   in three draws.
-- The weight SRAM's clock in `r22` arrives 5.6 ps before the register mean at SS (3.1 at TT, 1.8 at FF), against the
+- The weight SRAM's clock in `r22s` arrives 5.6 ps before the register mean at SS (3.1 at TT, 1.8 at FF), against the
   specification's design value of 0 to 10 ps late; it helps hold into that SRAM and costs setup only on its inputs.
 - Run `r2a` was placed from commit `32c420d`, before the assertion entered the loader; the two synthesized netlists are
   identical but for source-line attributes.
 - The flow's final report no longer runs its own IR analysis, which used default activity and gave 34.6% at 325 mW.
   Sign-off's IR check is the only IR figure.
-- `make signoff` runs both configurations side by side: in `r22` the machine held up to 45.2 GB of its 47 GB while
-  both ECOs ran beside two sign-off runs of the constraint checks, with 3.2 GB left free. A machine with less memory
+- `make signoff` runs both configurations side by side: in `r22s` the machine held up to 42.5 GB of its 47 GB while
+  both ECOs ran, with 5.8 GB left free. A machine with less memory
   must run `make signoff-layout` of each configuration in turn.
 - The detailed placer keeps every pin mouth empty, although each is a partial blockage at 50%
   (runs/compact_trials.rst). `scripts/utilization` counts the mouths whole in the free-row density.
@@ -237,12 +239,12 @@ doc/integration.rst, "Release 2.0".
 | `make scan-flush-faults` | The scan shift test on eight bad inputs, each of which must fail |
 | `FLOW_VARIANT=fast` | Any target above for the 1.25 GHz grade (`flow/fast.mk`, `design_fast.json`, `signoff/snowcap_mrf_fast.toml`): its own synthesis, constraints and power limits, and its benches at 800 ps on `tests/cases/fast` in `build/fast` |
 | `make grade-copies`, `make grade-copies-faults` | The grade's gate checks and lane package against the locked files, which they may differ from only in the lane's groups, `LANE_STAGES` and `LANE_WEIGHT_DELAY`, and the same check on 18 changed copies, each of which must fail |
-| `make release-check`, `make release-check-fault` | Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run `r22`'s hashes (`tests/cases/release_2_2.md5`), and the same check on a changed hash, which must fail |
+| `make release-check`, `make release-check-fault` | Release 2.0's synthesized netlist and both 1.125 GHz configurations' floorplan and placed databases against run `r22s`'s hashes (`tests/cases/release_2_2.md5`), and the same check on a changed hash, which must fail |
 
 The test command is `make ci`, run by `.ci/run` on 8 threads for release 2.0 and 7 for the derivative, with the grade's
 tests, synthesis and floorplan on 7 more threads beside release 2.0's, and its global placement and checks after release
-2.0's global placement. On a clean clone of `6f3297b` with an empty `HOME` it passed its 30 steps in 885 s (14.8
-minutes), while run `r22`'s compact ECO routed on 7 more threads of the 15; an unloaded run has not been timed.
+2.0's global placement. On a clean clone of `337dbbb` with an empty `HOME` it passed its 30 steps in 601 s (10.0
+minutes), with no other run on the machine.
 The grade's coverage and mutants are left out of CI (they cannot run, see above), as are its routing and sign-off.
 
 Tools: OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
@@ -257,4 +259,5 @@ project's sign-off. Builds go to `build/`.
 - [doc/verification.rst](doc/verification.rst): bench runs and their results
 - [doc/design_review.rst](doc/design_review.rst): review cases and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what the parent provides
-- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst), release 2.1's run [`r21`](runs/r21.rst), and the 1.25 GHz grade's measurement [`fast_rtl20`](runs/fast_rtl20.rst) and trial [`fast_t1`](runs/fast_t1.rst)
+- [runs/runs.rst](runs/runs.rst): run table and records, with [release 1.2's baseline](runs/baseline_1_2.rst), the [tree trials](runs/tree_trials.rst) [run `r2a`](runs/r2a.rst), the release runs [`r2r`](runs/r2r.rst) and [`r2s`](runs/r2s.rst), the compact derivative's [floorplan trials](runs/compact_trials.rst) and [run `compact_c2`](runs/compact_c2.rst), release 2.1's run [`r21`](runs/r21.rst), release 2.2's runs [`r22`](runs/r22.rst) and
+  [`r22s`](runs/r22s.rst) (the release run), and the 1.25 GHz grade's measurement [`fast_rtl20`](runs/fast_rtl20.rst) and trial [`fast_t1`](runs/fast_t1.rst)
